@@ -19,7 +19,7 @@ box is folded into its parent in the same way. Every arrival is also written
 into the parent's node record in memory through the AXI4 write master. When
 the root is complete and every write has been answered, ``irq_done`` rises.
 
-All behaviour below is seen at the ports of ``bvh_refit``, except section 9,
+All behaviour below is seen at the ports of ``bvh_refit``, except section 10,
 which gives the ports of the hardened slice ``refit_slice``. Every number that
 a testbench needs is given in this document once.
 
@@ -421,16 +421,16 @@ Port                   Dir    Width  Function
 An outbound message is one of two classes. Its fields are listed in the
 following table, from bit 0 upward.
 
-=========  =====  =======================================  =====================================
-Bits       Width  Record write (class 0)                   Completion (class 1)
-=========  =====  =======================================  =====================================
-[0]        1      0                                        1
-[1]        1      1 for a triangle child                   1 when the completed node is the root
-[9:2]      8      entry of the node whose record is written  entry of the completed node
-[11:10]    2      slot in that record                      slot in the parent
-[43:12]    32     child reference                          parent ID (bits [10:0]), zero above
-[235:44]   192    child box                                union of the completed node
-=========  =====  =======================================  =====================================
+=========  =====  ===========================================  =====================================
+Bits       Width  Record write (class 0)                       Completion (class 1)
+=========  =====  ===========================================  =====================================
+[0]        1      0                                            1
+[1]        1      1 for a triangle child                       1 when the completed node is the root
+[9:2]      8      entry of the node whose record is written    entry of the completed node
+[11:10]    2      slot in that record                          slot in the parent
+[43:12]    32     child reference                              parent ID (bits [10:0]), zero above
+[235:44]   192    child box                                    union of the completed node
+=========  =====  ===========================================  =====================================
 
 The hub holds, for each slice, separate room for each class and returns a
 credit on ``upd_out_credit`` when it frees an entry of that class. A slice
