@@ -1,0 +1,374 @@
+.. ===========================================================================
+.. protocol_models.rst : Murphi models of the node arrival protocol
+.. ===========================================================================
+
+=========================================
+BVH Refit Unit: Protocol Models
+=========================================
+
+1 Models
+========
+
+The node arrival protocol is checked by two Murphi models in
+``model/murphi``. The message model (``message_protocol.m``) holds two slices,
+the hub and the AXI4 write master, and takes the node update as one step per
+arrival. The pipeline model (``update_pipeline.m``) holds the node update
+pipeline of one slice cycle by cycle. ``make model`` (``mk/model.mk``)
+generates each verifier with rumur on 4 threads with deadlock detection set to
+``stuck``, compiles it with ``cc -O2 -mcx16`` and runs it with a time-out of
+300 s. The target fails on an error, a deadlock, a liveness failure, a
+time-out or a log without ``No error found``. It is not part of CI.
+
+Both models abstract a box as the set of children folded into it, so the union
+of a node's children is checked as set equality. Each model ends a pass in a
+done state, and the liveness property ``pass reaches done`` requires that done
+can be reached from every reachable state. Cover properties name the colliding
+cases that each model must reach, and a run that misses one fails. Unused
+queue slots, registers and message fields are undefined, which keeps the state
+count down and makes the verifier stop on any read of a value that no stage
+has written.
+
+2 Message model
+===============
+
+2.1 Contents
+------------
+
+The model holds the tree in the following table. Completions cross from slice
+0 to slice 1 (LEAF0) and from slice 1 to slice 0 (INNER, LEAF2), and pass
+through the hub back to their own slice (LEAF1, LEAF3). INNER and ROOT both
+take arrivals from the two slices.
+
+=======  =====  =============  =========================
+Node     Slice  Parent, slot   Children
+=======  =====  =============  =========================
+ROOT     0      none           INNER, LEAF2, LEAF3
+INNER    1      ROOT, 0        LEAF0, LEAF1
+LEAF0    0      INNER, 0       triangles 0 and 1
+LEAF1    1      INNER, 1       triangle 2
+LEAF2    1      ROOT, 1        triangle 3
+LEAF3    0      ROOT, 2        triangle 4
+=======  =====  =============  =========================
+
+Slice 0 takes triangles 0, 1 and 4 in that order, and slice 1 takes
+triangles 2 and 3. Each slice holds its inbound queue, the arrival count, box
+and pending bit of each of its nodes, a record-write queue, a completion queue,
+its credits of each class and the outbound link register, which carries one
+message of either class. The node update serves an inbound arrival first, then
+a pending completion, then a triangle. An arrival is taken only when its record
+write has room. A completing arrival queues its completion, or sets the node's
+pending bit when the completion queue is full. A replay clears the pending bit
+and queues the completion from the stored box.
+
+The hub holds, for each slice, room for each class. Record writes drain into
+the write master. A completion is forwarded to the slice of its parent when
+the hub holds an inbound credit for that slice, or is taken as the root box.
+Every credit travels back as a separate step. The write master holds one
+write, which memory accepts after any delay (AWREADY and WREADY low for an
+arbitrary time), and memory then answers it. The unit raises done when the
+root box has reached the hub and every queue, the link registers, the hub's
+rooms and the write master are empty, with no response owed.
+
+2.2 Sizes
+---------
+
+The sizes are the smallest at which messages meet. Every queue, room and
+credit pool holds one message, so a second message of a class always finds the
+room taken. They are compared with the specification in the following table.
+
+==============================  =====  ==============
+Item                            Model  Specification
+==============================  =====  ==============
+Slices                          2      6
+Nodes                           6      1,536
+Children of a node              3      4
+``IN_CREDITS``                  1      4
+``REC_CREDITS``                 1      2
+``CMP_CREDITS``                 1      2
+Slice record-write queue        1      not given
+Slice completion queue          1      not given
+Writes awaiting a response      1      not given
+==============================  =====  ==============
+
+2.3 Checks
+----------
+
+A message that the receiving state does not expect stops the verifier. This
+covers an arrival at a complete node, at a node of another slice, from a node
+that is not a child or in the wrong slot, a child that arrives twice, a
+pending bit set twice, a credit returned with none outstanding, a message for
+a full hub room or inbound queue, and a second root completion. The checks on
+the pass are listed in the following table.
+
+=========================  ================================================
+Property                   Check
+=========================  ================================================
+Completion                 each node sends its completion exactly once, and
+                           every completion carries all children of its node
+Data                       the root box is the union of the root's children
+Order                      each record receives its writes in arrival order,
+                           and a triangle writes the slot of its stream
+                           position
+Ownership                  each credit pool is conserved across the slice,
+                           the link, the hub room and the returns in flight
+Done                       at done every node is complete and every record
+                           slot is written
+Deadlock                   no stuck state, and done is reachable from every
+                           state
+=========================  ================================================
+
+The model must reach three cases: completions at the head of both slices'
+hub rooms bound for the other slice, the write master held by memory with
+both record-write rooms full, and a pending bit set.
+
+2.4 Left out
+------------
+
+The node update is one step per arrival, since its pipeline is the other
+model. The model leaves out the error codes and the DISCARD state, STOP, the
+tag sweep, topology writes, resets, the pass tag, the read side and the
+vertex gather, the AW and W split, the register stages of the crossbar and the
+links (the credits account for them), and the round-robin arbiters, which are
+replaced by a free choice among all ready messages. At one message a path, the
+order check can only fail through a message that takes another path. A run
+with two-entry record-write queues in the slices also passed (section 4) but
+is too close to the time limit for ``make model``.
+
+3 Pipeline model
+================
+
+3.1 Contents
+------------
+
+The model holds the node memories as one single-port macro of three entries.
+LEAF has three triangles, INNER has two children that arrive over the
+crossbar, and SMALL_LEAF has one triangle, which takes any of the four places
+in the triangle stream. Every entry starts with a stale pass tag, any arrival
+count and a full box, so a merge that misses the tag check shows as a wrong
+box or an early completion. The stages are listed in the following table,
+with arrivals entering at even edges only.
+
+==========  ====================================================================
+Edge        Action
+==========  ====================================================================
+e0 (even)   the arrival register takes an inbound arrival, a replay or a
+            triangle, in that order of priority
+e1 (odd)    the macro takes the read
+e2 (even)   the read data register takes the macro output and the arrival
+e3 (odd)    the result register takes the merge of the last computed entry
+            (when it holds the same node) or the read data, with the record
+            write and the completion decision
+e4 (even)   the macro takes the write of the result
+==========  ====================================================================
+
+The result register is the last computed entry and is never cleared within the
+pass. A write edge and an idle edge leave the macro output undefined. In every
+cycle the hub may send either child of INNER into a two-entry inbound queue,
+the reducer may offer the next triangle, and the outbound link may take the
+head of the record-write queue (three entries) and of the completion queue
+(one entry). Record-write room is reserved when an arrival enters the arrival
+register and released when its write is queued at e3. A replay needs room in
+the completion queue when it enters, clears the node's pending bit then, and
+sets it again when the queue is full at e3. A replay loads the result register
+and writes nothing.
+
+The sizes are compared with the specification in the following table.
+
+==============================  =====  ==============
+Item                            Model  Specification
+==============================  =====  ==============
+Node entries                    3      256
+Children of a node              3      4
+Inbound queue                   2      4 (``IN_CREDITS``)
+Slice record-write queue        3      not given
+Slice completion queue          1      not given
+==============================  =====  ==============
+
+3.2 Checks
+----------
+
+The checks are listed in the following table.
+
+=========================  ================================================
+Property                   Check
+=========================  ================================================
+Data                       at every merge the box equals the set of arrivals
+                           merged for the node and the count its size, and a
+                           completion carries every child
+Completion                 each node completes exactly once, and at the end
+                           the stored entry holds all its children
+Order                      record writes leave in arrival order, each in the
+                           slot of its child or stream position
+Ownership                  queued and reserved record writes never exceed
+                           the queue, and no pending bit is set twice
+Macro                      no read and write on one edge
+Deadlock                   no stuck state, and done is reachable from every
+                           state
+=========================  ================================================
+
+The model must reach the cases of two arrivals for one node in consecutive
+slots: three triangles of LEAF in consecutive slots, both children of INNER in
+consecutive slots, and a merge in which the bypass supplies an entry newer
+than the read data. It must also reach a pending bit set and a replay in the
+arrival register.
+
+3.3 Left out
+------------
+
+The model leaves out the hub, the credits and the outbound link register,
+which are replaced by free draining of both queues. It also leaves out the tag
+sweep, topology writes, the invalidation of the last computed entry at pass
+start, errors, more than one pass, the ordered compare, the completion latency
+budget and the gather and reducer, which are replaced by a source that offers
+triangles in stream order.
+
+4 Results
+=========
+
+The results in the following table are from the run of
+``make -f mk/model.mk model`` on a 15-core host, with the verifiers on 4
+threads.
+
+=================  ==========  =========  ===========  ========  ========
+Model              State bits  States     Rules fired  Time      Result
+=================  ==========  =========  ===========  ========  ========
+message_protocol   583         2,754,714  13,165,719   97 s      no error
+update_pipeline    330         147,372    660,880      5 s       no error
+=================  ==========  =========  ===========  ========  ========
+
+Every cover property was hit. The message model spends about 19 s on the
+search and the rest on the liveness property. The same model with two-entry
+record-write queues in the slices was run once outside ``make model`` with no
+error, at 8,168,206 states in 288 s.
+
+5 Counterexamples and decisions
+===============================
+
+5.1 Replay sent twice
+---------------------
+
+The first version of the pipeline model cleared a pending bit only when its
+replay queued the completion at e3. The counterexample is listed in the
+following table, by edge from pass start.
+
+=====  =====================================================================
+Edge   Event
+=====  =====================================================================
+7      SMALL_LEAF completes and its completion fills the completion queue
+11     the third triangle completes LEAF while the queue is full, so LEAF's
+       pending bit is set (the link takes the other completion on this edge)
+12     a replay of LEAF enters the arrival register
+14     the bit is still set and the queue has room, so a second replay of
+       LEAF enters behind the first
+15     the first replay queues LEAF's completion and clears the bit
+16     the link takes that completion
+17     the second replay finds room and queues LEAF's completion again
+=====  =====================================================================
+
+The plan does not say when a pending bit clears, so the model now clears it on
+the edge that loads the replay into the arrival register and sets it again if
+the completion queue is full when the replay reaches e3. Blocking a replay of
+a node that is already in the pipeline would also remove the fault. The RTL
+must choose one of the two. The bench case ``pending_replay_once`` covers it:
+in a slice bench, completion credits are withheld until a leaf completes with
+the completion queue full, then returned one at a time, and every completion
+must leave the slice exactly once.
+
+5.2 Decisions
+-------------
+
+The models rest on the decisions in the following table, which the plan
+leaves open. The specification and the RTL must take the same ones or show
+them equivalent.
+
+==  ==========================================================================
+#   Decision
+==  ==========================================================================
+1   A pending bit clears when its replay enters the arrival register and is
+    set again when the completion queue is full at e3 (section 5.1).
+2   The arrival register serves an inbound arrival, then a replay, then a
+    triangle. A replay enters only when the completion queue has room, and
+    an arrival only when its record write has room.
+3   Arrivals enter on even edges of a free-running parity, not merely two
+    cycles apart, so that no read meets a write after an odd gap (seeded
+    fault 4 in section 5.3).
+4   Record-write room is reserved when an arrival enters and released when
+    its write is queued. A write queued at e3 is still counted at the next
+    arrival slot, so the slice record-write queue needs three entries for one
+    arrival every two cycles. With two, no more than two arrivals enter in
+    consecutive slots (seeded fault 8 in section 5.3).
+5   Room in the completion queue is judged on the registered count, so a
+    completion leaving on the same edge makes no room for the merge.
+6   A replay may load the result register or leave it. Both passed the
+    pipeline model.
+==  ==========================================================================
+
+5.3 Seeded faults
+-----------------
+
+Each model was also run on copies with one fault put in, to show that its
+checks fail on a bad design. Each fault and its counterexample became the
+bench case listed with it in the following table.
+
+==  ==========================================  =================================  ==========================
+#   Fault                                       Check that failed                  Bench case
+==  ==========================================  =================================  ==========================
+1   bypass forwards the box only (first plan,   merged box differs from            ``same_node_back_to_back``
+    Design Review DR-02)                        arrivals taken
+2   no bypass                                   merged box differs from            ``same_node_back_to_back``
+                                                arrivals taken
+3   stale pass tag taken as current             child merged twice                 ``stale_tag_entries``
+4   arrivals two cycles apart at any parity     read and write on one edge         ``arrival_odd_gap``
+5   record room without reservations            record room never overbooked       ``record_room_in_flight``
+6   last computed entry cleared after its       merged box differs from            ``same_node_back_to_back``
+    write                                       arrivals taken
+7   pending bit cleared at e3 (section 5.1)     second completion out of range     ``pending_replay_once``
+8   two-entry record-write queue                three triangles of one leaf in     ``record_room_full_rate``
+                                                consecutive slots (not hit)
+9   pending bits never replayed                 deadlock                           ``pending_drain_awready_low``
+10  done without the drain (Design Review       record slot unwritten at done      ``done_after_last_write``
+    DR-04)
+11  hub returns no record credit                record credits conserved           ``credit_balance_at_idle``
+12  hub returns a completion credit on          hub completion room overflow       ``credit_balance_at_idle``
+    arrival instead of on forwarding
+13  crossbar never forwards to slice 1          deadlock                           ``completion_cross_slices``
+==  ==========================================  =================================  ==========================
+
+Faults 1 to 8 were put in the pipeline model and faults 9 to 13 in the
+message model. Fault 8 is a loss of rate, not of data, and is caught by a
+cover property. The bench cases are described in the following table.
+
+==============================  ================================================
+Bench case                      Stimulus and check
+==============================  ================================================
+``same_node_back_to_back``      triangles of one leaf in consecutive arrival
+                                slots (two and three in a row), and two
+                                completions for one parent in one cycle, with
+                                the leaf's slots and the parent's box checked
+``stale_tag_entries``           a second pass over the same topology, so every
+                                entry holds the previous pass's tag and a full
+                                count, with no early completion
+``arrival_odd_gap``             arrivals one, three and five cycles after an
+                                empty arrival slot, with every box checked
+``record_room_in_flight``       record-write credits withheld while two
+                                arrivals are in the pipeline, with no record
+                                write lost
+``record_room_full_rate``       crossbar arrivals and triangles offered every
+                                cycle with record-write credits returned at
+                                once, with an arrival taken every second cycle
+``pending_replay_once``         completion credits withheld until a leaf
+                                completes with the completion queue full, then
+                                returned one at a time, with every completion
+                                leaving the slice exactly once
+``pending_drain_awready_low``   alternating parents across two slices with
+                                AWREADY held low, with the pass reaching
+                                ``irq_done``
+``done_after_last_write``       a slowed write channel, with memory checked
+                                at ``irq_done``
+``credit_balance_at_idle``      every slice and hub credit counter back at its
+                                reset value at each idle, after passes that
+                                fill the completion rooms
+``completion_cross_slices``     completions from slice 0 to slice 5, from
+                                slice 5 to slice 0 and within one slice in one
+                                pass
+==============================  ================================================
