@@ -1,0 +1,87 @@
+# ===========================================================================
+# settings.tcl : layout settings of the top, by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+# As in synthesis, fractional sizes crowd the pins. The HB delay cells among
+# them stay barred until hold repair.
+set site           asap7sc7p5t
+set site_width     0.054
+set row_height     0.270
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Slices sit on a grid of the vertical track pitches (M1 and M3 0.036, M5
+# 0.048), so that their pins fall on the top's tracks.
+set channel_max        10.0
+set slice_grid_x       0.144
+set core_margin_x      1.728
+set core_margin_top    1.080
+set band_gap           1.080
+
+# Band wires at the busiest cut, the hub's west edge:
+#   three slices' links and status, 3 x 513          1539
+#   leaf, fill, topology and pass broadcasts          270
+#   register block to the hub and back, root box      355
+# at 80 % of the M4 and M6 tracks (20.8 + 15.6 a micron).
+set band_wires         2164
+set band_track_density 29.2
+
+# Cell groups, by the names that synthesis keeps on registers.
+set register_block_names {u_lite_regs.* u_control.* u_lite_reset.* u_lite_core_reset.*}
+set hub_names            {u_update_hub.* u_leaf_steer.* u_read_master.* u_write_master.*
+                          u_status_merge.* u_core_reset.* *_hub.*}
+set middle_names         {*_mid.*}
+set middle_width         40.0
+set hub_density          0.70
+set register_density     0.35
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set pin_layer_horizontal  M4
+set pin_layers_vertical   {M3 M5}
+set axi_pin_span          240.0
+set clock_pin_span        4.0
+set pin_corner_clearance  2.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set rail_width        0.018
+set m7_width          0.544
+set m7_band_pitch     21.600
+set m7_slice_pitch    10.800
+set m8_width          1.600
+set m8_pitch          21.600
+set m9_width          1.600
+set m9_pitch          43.200
+set m6_m7_cut_pitch   {0.078 0.078}
+set m8_m9_cut_pitch   {0.114 0.114}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density      0.70
+# Long wires run east-west in the band on M4 and M6, so estimates take M4
+# (the slower of the two) across and M5 along.
+set estimate_layers    {M4 M5}
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+# M2 is kept for local wiring, because a long M2 wire misses the slew limit.
+set layer_adjustments  {M2 0.50 M3 0.20 M4 0.15 M5 0.15 M6 0.15 M7 0.20}
+
+# ---------------------------------------------------------------------------
+# Band buffering
+# ---------------------------------------------------------------------------
+# Long band wires are cut for the next stepping's 110 ps data limit now,
+# because a wire's own slew cannot be mended later by resizing.
+set band_slew_target   110
+set repeater_spacing   150.0
+set repeater_cell      BUFx6f_ASAP7_75t_L

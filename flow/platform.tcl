@@ -1,0 +1,31 @@
+# ===========================================================================
+# platform.tcl : ASAP7 views read by the layout stages
+# ===========================================================================
+set platform $::env(FLOW_HOME)/platforms/asap7
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+# ---------------------------------------------------------------------------
+# Physical views
+# ---------------------------------------------------------------------------
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+foreach macro $sram_masters {
+  lappend lef_files $platform/lef/$macro.lef
+}
+
+# ---------------------------------------------------------------------------
+# Timing views, slow corner
+# ---------------------------------------------------------------------------
+set slow_liberty_files {}
+foreach flavour {RVT LVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib} {
+    lappend slow_liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+  }
+}
+foreach macro $sram_masters {
+  lappend slow_liberty_files $platform/lib/NLDM/$macro.lib
+}
