@@ -4,7 +4,7 @@
 module refit_slice
   import refit_pkg::*;
 #(
-  parameter int MISS_QUEUE_DEPTH = 16
+  parameter int MISS_QUEUE_DEPTH = 17
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
