@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------------------
 # Threads
 # ---------------------------------------------------------------------------
-THREADS := 8
+THREADS ?= 8
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -18,6 +18,9 @@ SYNTHESIZE := gatesyn tools/synth.tcl
 # ---------------------------------------------------------------------------
 # $(LAYOUT) SCRIPT runs one OpenROAD script and exits
 LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
+
+# sourced by the layout scripts after the design is read
+LAYOUT_HOOKS := tools/hooks.tcl
 
 # ---------------------------------------------------------------------------
 # Equivalence
