@@ -2,10 +2,13 @@
 # band.tcl : repeaters on the band's long wires
 # ===========================================================================
 # Every signal net that reaches further than the repeater spacing gets a
-# chain of evenly spaced repeaters from its driver towards its far loads,
-# one chain on each side of the driver. Only the band holds such wires, and
-# only the band has rows, so a repeater on a wire that starts in a channel
-# or beside a slice is lifted into the band.
+# chain of repeaters towards its far loads on each side of its driver. The
+# first repeater stands by the driver, so that no weak driver meets a long
+# wire, and the others are evenly spaced along the chain's way. Each chain
+# runs at a height of its own, spread over the band by the golden ratio,
+# because chains kept at the height of their ends crowd the band's lower
+# edge beside the slices' pins. Only the band has rows, so every repeater
+# stands in it.
 
 proc pin_point {pin} {
   if {[string match *dbBTerm $pin]} {
@@ -17,7 +20,7 @@ proc pin_point {pin} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-proc repeat_net {net spacing cell floor} {
+proc repeat_net {net spacing lead cell floor ceiling} {
   set driver {}
   set loads  {}
   foreach bterm [$net getBTerms] {
@@ -48,14 +51,44 @@ proc repeat_net {net spacing cell floor} {
     }
     if {![llength $chain]} continue
     lassign [lindex [lsort -real -index 1 $chain] end] far_pin reach far_x far_y
-    set stages [expr {int(ceil($reach / $spacing))}]
-    for {set stage 1} {$stage < $stages} {incr stage} {
-      set distance [expr {$reach * $stage / $stages}]
-      set beyond   [lmap link $chain {expr {[lindex $link 1] > $distance ? [lindex $link 0] : [continue]}}]
-      set fraction [expr {$distance / $reach}]
-      lappend ::band_repeaters [insert_buffer -buffer_cell $cell -load_pins $beyond \
-        -location [list [expr {$x0 + ($far_x - $x0) * $fraction}] \
-                        [expr {max($floor, $y0 + ($far_y - $y0) * $fraction)}]] \
+    if {$reach <= $spacing} continue
+
+    # way of the chain: up or down to its lane, along it, to the far load
+    set lane [expr {$floor + ($ceiling - $floor) * fmod([incr ::band_lanes] * 0.618034, 1.0)}]
+    set rise [expr {$lane - $y0}]
+    set run  [expr {$far_x - $x0}]
+    set fall [expr {$far_y - $lane}]
+    set way  [expr {abs($rise) + abs($run) + abs($fall)}]
+
+    # the first repeater stands by the driver, the others evenly beyond it
+    set legs      [expr {int(ceil(($way - $lead) / $spacing))}]
+    set distances [list $lead]
+    for {set leg 1} {$leg < $legs} {incr leg} {
+      lappend distances [expr {$lead + ($way - $lead) * $leg / $legs}]
+    }
+    foreach distance $distances {
+      if {$distance <= abs($rise)} {
+        set point [list $x0 [expr {$y0 + ($rise < 0 ? -$distance : $distance)}]]
+      } elseif {$distance <= abs($rise) + abs($run)} {
+        set along [expr {$distance - abs($rise)}]
+        set point [list [expr {$x0 + ($run < 0 ? -$along : $along)}] $lane]
+      } else {
+        set along [expr {$distance - abs($rise) - abs($run)}]
+        set point [list $far_x [expr {$lane + ($fall < 0 ? -$along : $along)}]]
+      }
+      lassign $point x y
+      set y [expr {min($ceiling, max($floor, $y))}]
+
+      # loads further along the way than this repeater, bar those by the driver
+      set beyond {}
+      foreach link $chain {
+        lassign $link pin near load_x load_y
+        if {$near > $lead && abs($rise) + abs($load_x - $x0) + abs($load_y - $lane) > $distance} {
+          lappend beyond $pin
+        }
+      }
+      if {![llength $beyond]} break
+      lappend ::band_repeaters [insert_buffer -buffer_cell $cell -load_pins $beyond -location [list $x $y] \
         -buffer_name band_repeater -net_name band_wire]
       incr added
     }
@@ -79,12 +112,15 @@ foreach pin [all_registers -clock_pins] {
 
 set block          [ord::get_db_block]
 set row_bottom     [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set row_top        [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
 set band_floor     [expr {double($row_bottom) / [$block getDbUnitsPerMicron] + 1.0}]
+set band_ceiling   [expr {double($row_top) / [$block getDbUnitsPerMicron] - 1.0}]
+set band_lanes     0
 set band_repeaters {}
 set repeated       0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} continue
-  if {[repeat_net $net $repeater_spacing $repeater_cell $band_floor]} {
+  if {[repeat_net $net $repeater_spacing $repeater_lead $repeater_cell $band_floor $band_ceiling]} {
     incr repeated
   }
 }

@@ -75,8 +75,9 @@ foreach slice $slices {
 # ---------------------------------------------------------------------------
 # Groups
 # ---------------------------------------------------------------------------
-# Registers are anchored in inclusive regions. The logic between them
-# follows by its wires, and other cells may pass through.
+# The registers of the register block and of the middle control stages are
+# anchored in regions for global placement. Their logic follows by its
+# wires.
 proc make_group {name box instances} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
@@ -100,22 +101,19 @@ proc name_matches {name patterns} {
 }
 
 set register_block {}
-set hub            {}
 set middle         {}
 set registers      [lmap cell [all_registers -cells] {$block findInst [get_full_name $cell]}]
 foreach inst $registers {
   set name [$inst getName]
   if {[name_matches $name $register_block_names]} {
     lappend register_block $inst
-  } elseif {[name_matches $name $hub_names]} {
-    lappend hub $inst
   } elseif {[name_matches $name $middle_names]} {
     lappend middle $inst
   }
 }
 
-# A group's width follows its share of the registers, taken as its share of
-# the cell area.
+# The register block's width follows its share of the registers, taken as
+# its share of the cell area.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -124,19 +122,13 @@ foreach inst [$block getInsts] {
   }
 }
 set area_per_register [expr {$cell_area / [llength $registers]}]
-set core_middle [expr {$core_margin_x + $core_width / 2}]
-
-set hub_width [expr {$area_per_register * [llength $hub] / $hub_density / $band_height}]
-set hub_west  [expr {$core_middle - $hub_width / 2}]
-make_group hub [list $hub_west $band_bottom [expr {$hub_west + $hub_width}] $core_top] $hub
-
 set register_width [expr {$area_per_register * [llength $register_block] / $register_density / $band_height}]
 set register_east  [expr {$core_margin_x + $register_width}]
 make_group register_block [list $core_margin_x $band_bottom $register_east $core_top] $register_block
 
 # The control and status stages halve the way from the register block to
-# the hub.
-set middle_x [expr {($register_east + $hub_west) / 2}]
+# the hub in the middle of the strip.
+set middle_x [expr {($register_east + $core_margin_x + $core_width / 2) / 2}]
 make_group middle [list [expr {$middle_x - $middle_width / 2}] $band_bottom \
                         [expr {$middle_x + $middle_width / 2}] $core_top] $middle
 

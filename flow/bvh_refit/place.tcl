@@ -35,6 +35,17 @@ foreach {layer adjustment} $layer_adjustments {
 # buffered below, on the placed cells.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# The groups guide global placement alone. The legalizer would keep every
+# other cell out of their boxes, the hub's own logic included, so they go
+# before it runs.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ---------------------------------------------------------------------------
 # Port and band buffering
 # ---------------------------------------------------------------------------
@@ -73,6 +84,11 @@ report_worst_slack -max                                             > $build/rep
 report_worst_slack -min                                            >> $build/reports/3_place_slack.rpt
 report_tns                                                         >> $build/reports/3_place_slack.rpt
 check_setup -verbose                                                > $build/reports/3_place_constraints.rpt
+if {$::env(SLICE_LIB) eq ""} {
+  set report [open $build/reports/3_place_constraints.rpt a]
+  puts $report "No timing view of refit_slice: paths into and out of the slices are not timed."
+  close $report
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/3_place_electrical.rpt
 
 # nets over the next stepping's data limit

@@ -33,14 +33,14 @@ set band_gap           1.080
 set band_wires         2164
 set band_track_density 29.2
 
-# Cell groups, by the names that synthesis keeps on registers.
+# Register groups, by the names that synthesis keeps on registers. The hub
+# has no group: it gathers under its AXI4 pins by its own wires, and a box
+# round it piled its registers on the edges of the box, where global
+# routing then overflowed.
 set register_block_names {u_lite_regs.* u_control.* u_lite_reset.* u_lite_core_reset.*}
-set hub_names            {u_update_hub.* u_leaf_steer.* u_read_master.* u_write_master.*
-                          u_status_merge.* u_core_reset.* *_hub.*}
 set middle_names         {*_mid.*}
+set register_density     0.10
 set middle_width         40.0
-set hub_density          0.70
-set register_density     0.35
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -68,14 +68,14 @@ set m8_m9_cut_pitch   {0.114 0.114}
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-set place_density      0.70
+set place_density      0.55
 # Long wires run east-west in the band on M4 and M6, so estimates take M4
 # (the slower of the two) across and M5 along.
 set estimate_layers    {M4 M5}
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 # M2 is kept for local wiring, because a long M2 wire misses the slew limit.
-set layer_adjustments  {M2 0.50 M3 0.20 M4 0.15 M5 0.15 M6 0.15 M7 0.20}
+set layer_adjustments  {M2 0.30 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 
 # ---------------------------------------------------------------------------
 # Band buffering
@@ -83,5 +83,6 @@ set layer_adjustments  {M2 0.50 M3 0.20 M4 0.15 M5 0.15 M6 0.15 M7 0.20}
 # Long band wires are cut for the next stepping's 110 ps data limit now,
 # because a wire's own slew cannot be mended later by resizing.
 set band_slew_target   110
-set repeater_spacing   150.0
+set repeater_spacing   120.0
+set repeater_lead      8.0
 set repeater_cell      BUFx6f_ASAP7_75t_L
