@@ -5,7 +5,6 @@ package refit_pkg;
 
   // unit size
   localparam int SLICES       = 6;
-  localparam int NODE_ENTRIES = 256;
   localparam int SLICE_CHAINS = 12;
   localparam int TOP_CHAINS   = 16;
 
