@@ -16,16 +16,21 @@ foreach macro $sram_masters {
 }
 
 # ---------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views by corner
 # ---------------------------------------------------------------------------
-set slow_liberty_files {}
-foreach flavour {RVT LVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib} {
-    lappend slow_liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+# The SRAMs have a typical view alone, which serves every corner.
+set slow_liberty_files    {}
+set typical_liberty_files {}
+set fast_liberty_files    {}
+foreach corner {slow typical fast} code {SS TT FF} {
+  foreach flavour {RVT LVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend ${corner}_liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $code]
+    }
   }
-}
-foreach macro $sram_masters {
-  lappend slow_liberty_files $platform/lib/NLDM/$macro.lib
+  foreach macro $sram_masters {
+    lappend ${corner}_liberty_files $platform/lib/NLDM/$macro.lib
+  }
 }

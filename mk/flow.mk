@@ -11,7 +11,9 @@ FLOW_RTL_TOP   := $(sort $(wildcard rtl/top/*.sv))
 SLICE_LAYOUT := flow/platform.tcl flow/refit_slice/settings.tcl constraints/refit_slice.func.sdc
 
 .PHONY: synth-slice synth-top floorplan-slice gpl-slice place-slice abstract-slice equivalence-slice \
-        early-slice early-top check-slice check-slice-fault flow-ci FORCE
+        early-slice early-top check-slice check-slice-fault flow-ci FORCE \
+        cts-slice grt-slice route-slice gds-slice views-slice clock-slew-slice clock-slew-slice-fault \
+        timing-slice signoff-slice
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -87,17 +89,103 @@ $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.def $(SLICE_BUILD)/3_place.v &
 	@grep -E '^(Net|Percentage drop)' $(SLICE_BUILD)/logs/3_place.log
 
 # ---------------------------------------------------------------------------
-# Slice abstract for the top
+# Slice clock tree and routing
 # ---------------------------------------------------------------------------
-# Taken from the placed slice until the routed one exists; its pins and
-# outline are final from the floorplan on.
-abstract-slice: $(SLICE_BUILD)/refit_slice.lef
+SLICE_TIMING := $(SLICE_LAYOUT) constraints/refit_slice.shift.sdc flow/refit_slice/scenes.tcl $(LAYOUT_HOOKS)
+SLICE_RUN    := LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT)
 
-$(SLICE_BUILD)/abstract.stamp: $(SLICE_BUILD)/3_place.odb flow/refit_slice/abstract.tcl FORCE
+cts-slice: $(SLICE_BUILD)/4_cts.odb
+grt-slice: $(SLICE_BUILD)/5_1_grt.odb
+route-slice: $(SLICE_BUILD)/5_2_route.odb
+
+$(SLICE_BUILD)/4_cts.stamp: $(SLICE_BUILD)/3_place.odb $(SLICE_TIMING) flow/refit_slice/cts.tcl FORCE
 	$(content_stamp)
 
-$(SLICE_BUILD)/refit_slice.lef: $(SLICE_BUILD)/abstract.stamp
-	$(call run_logged,$(SLICE_BUILD)/logs/abstract.log,$(LAYOUT) flow/refit_slice/abstract.tcl)
+$(SLICE_BUILD)/4_cts.odb $(SLICE_BUILD)/4_cts.def &: $(SLICE_BUILD)/4_cts.stamp
+	$(call run_logged,$(SLICE_BUILD)/logs/4_cts.log,$(SLICE_RUN) flow/refit_slice/cts.tcl)
+	@grep -E '^(sram (clock|hold)|\[INFO RSZ-0032\])' $(SLICE_BUILD)/logs/4_cts.log
+	@cat $(SLICE_BUILD)/reports/4_cts_slack.rpt
+
+$(SLICE_BUILD)/5_1_grt.stamp: $(SLICE_BUILD)/4_cts.odb $(SLICE_TIMING) flow/refit_slice/global_route.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_BUILD)/5_1_grt.odb $(SLICE_BUILD)/5_1_grt.guide &: $(SLICE_BUILD)/5_1_grt.stamp
+	$(call run_logged,$(SLICE_BUILD)/logs/5_1_grt.log,$(SLICE_RUN) flow/refit_slice/global_route.tcl)
+	@grep -E 'GRT-9038|GRT-9011' $(SLICE_BUILD)/logs/5_1_grt.log
+	@cat $(SLICE_BUILD)/reports/5_1_slack.rpt
+
+$(SLICE_BUILD)/5_2_route.stamp: $(SLICE_BUILD)/5_1_grt.odb $(SLICE_TIMING) flow/refit_slice/route.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_2_route.stamp
+	$(call run_logged,$(SLICE_BUILD)/logs/5_2_route.log,$(SLICE_RUN) flow/refit_slice/route.tcl)
+	@grep -E '^repair on extracted' $(SLICE_BUILD)/logs/5_2_route.log
+	@grep -E '^Violations left|Number of violations = ' $(SLICE_BUILD)/logs/5_2_route.log | tail -1
+
+# ---------------------------------------------------------------------------
+# Slice fill, final database and GDS
+# ---------------------------------------------------------------------------
+gds-slice: $(SLICE_BUILD)/6_final.gds
+
+$(SLICE_BUILD)/6_final.stamp: $(SLICE_BUILD)/5_2_route.odb $(SLICE_TIMING) flow/refit_slice/finish.tcl \
+                              flow/refit_slice/stream.py FORCE
+	$(content_stamp)
+
+$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.spef &: \
+    $(SLICE_BUILD)/6_final.stamp
+	$(call run_logged,$(SLICE_BUILD)/logs/6_final.log,$(SLICE_RUN) flow/refit_slice/finish.tcl)
+	@cat $(SLICE_BUILD)/reports/6_final_slack.rpt $(SLICE_BUILD)/reports/6_final_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Slice abstract and timing views for the top
+# ---------------------------------------------------------------------------
+# Each corner's Liberty view is written in a session of its own.
+SLICE_VIEWS := $(SLICE_BUILD)/refit_slice.lef $(foreach corner,slow typical fast,$(SLICE_BUILD)/refit_slice_$(corner).lib)
+
+views-slice: $(SLICE_VIEWS)
+abstract-slice: views-slice
+
+$(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/platform.tcl \
+                            constraints/refit_slice.func.sdc flow/refit_slice/views.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/views.stamp
+	for view in lef slow typical fast; do \
+	  $(call run_logged,$(SLICE_BUILD)/logs/views_$$view.log,VIEW=$$view $(LAYOUT) flow/refit_slice/views.tcl); \
+	done
+
+# ---------------------------------------------------------------------------
+# Clock slew on the final layout
+# ---------------------------------------------------------------------------
+# The limit is the specification's clock transition, at every mode and corner.
+# The check must fail on the same layout against a limit of 10 ps.
+CLOCK_SLEW_LIMIT ?= 80
+CLOCK_SLEW_CHECK  = for mode in func shift; do for corner in slow typical fast; do \
+	  CHECK_DATABASE=$(SLICE_BUILD)/6_final.odb CHECK_SPEF=$(SLICE_BUILD)/6_final.spef \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIMIT=$(1) \
+	  $(LAYOUT) flow/refit_slice/check_clock_slew.tcl > $(SLICE_BUILD)/logs/clock_slew_$${mode}_$${corner}.log 2>&1 \
+	  || status=1; grep -E '^(PASS|FAIL)' $(SLICE_BUILD)/logs/clock_slew_$${mode}_$${corner}.log || status=1; \
+	done; done; exit $${status:-0}
+
+clock-slew-slice: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef
+	$(call CLOCK_SLEW_CHECK,$(CLOCK_SLEW_LIMIT))
+
+clock-slew-slice-fault: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef
+	! ( $(call CLOCK_SLEW_CHECK,10) )
+
+# ---------------------------------------------------------------------------
+# Slice sign-off
+# ---------------------------------------------------------------------------
+# One whole run at a time; timing-slice is the short check between layouts.
+timing-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds
+	signoff run signoff/refit_slice.toml --only slack,electrical --out $(BUILD)/signoff-timing-slice
+
+# The clock slew check runs whatever the verdict, and either failing fails.
+signoff-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)
+	status=0; \
+	signoff run signoff/refit_slice.toml --out $(BUILD)/signoff-slice || status=$$?; \
+	$(MAKE) clock-slew-slice || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Equivalence of the stitched netlist

@@ -56,6 +56,18 @@ name = "fakeram_256x64"
 name = "fakeram7_256x32"
 
 # ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["leaf_data[104]", "leaf_data[105]", "leaf_data[106]", "leaf_data[107]", "leaf_data[108]",
+          "leaf_data[109]", "leaf_data[110]", "leaf_data[111]", "leaf_data[112]", "leaf_data[113]",
+          "leaf_data[114]", "leaf_data[115]", "leaf_data[116]", "leaf_data[117]", "leaf_data[118]",
+          "leaf_data[119]", "leaf_data[120]", "leaf_data[121]", "leaf_data[122]", "leaf_data[123]",
+          "leaf_data[124]", "leaf_data[125]", "leaf_data[126]", "leaf_data[127]"]
+reason = "of the leaf ID the slice uses only the node entry, bits [103:96]; the top steers by the slice code, bits [106:104], and flags nonzero bits [127:107]"
+
+# ---------------------------------------------------------------------------
 # Scan and resets
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -61,7 +61,7 @@ set union_w   [microns [[[lindex $unions 0] getMaster] getWidth]]
 set union_h   [microns [[[lindex $unions 0] getMaster] getHeight]]
 set meta_w    [microns [[$meta getMaster] getWidth]]
 set meta_h    [microns [[$meta getMaster] getHeight]]
-set column_h  [expr {max($cache_h, 2 * $union_h, $union_h + $meta_h)}]
+set column_h  [expr {max($cache_h, 2 * $union_h + $macro_stack_gap, $union_h + $macro_stack_gap + $meta_h)}]
 
 set row_h     0.27
 set site_w    0.054
@@ -119,7 +119,7 @@ set west_x        [expr {$logic_start + $west_width + $macro_keepout}]
 set west_x        [expr {$core_x0 + round(($west_x - $core_x0) / $site_w) * $site_w}]
 set east_x        [expr {$core_x0 + floor(($east_x - $core_x0) / $site_w + 1e-6) * $site_w}]
 set meta_x        [expr {$core_x0 + floor(($meta_x - $core_x0) / $site_w + 1e-6) * $site_w}]
-set upper_y       [expr {$macro_y + $union_h}]
+set upper_y       [expr {$macro_y + $union_h + $macro_stack_gap}]
 puts [format "floorplan: west share %.3f, west column at %.3f um" $west_share $west_x]
 
 # gather cache at the west edge, pins facing east

@@ -76,7 +76,7 @@ while {[llength $loads] > $scan_fanout} {
   for {set first 0} {$first < [llength $ordered]} {incr first $scan_fanout} {
     set name  "scan_enable_${level}_[llength $next]"
     set net   [odb::dbNet_create $block $name]
-    set drive [odb::dbInst_create $block $buffer $name]
+    set drive [odb::dbInst_create $block $buffer ${name}_buffer]
     [$drive findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

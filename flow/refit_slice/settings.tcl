@@ -26,6 +26,11 @@ set clock_layers      M4-M6
 # on that step in y and their M4 pins sit on tracks.
 set macro_step_y      2.16
 
+# The lowest pin of a stacked macro lies 0.048 um above its bottom edge, and
+# the wide-metal spacing to the macro below is 0.072 um, so stacked macros
+# stand two M4 tracks apart.
+set macro_stack_gap   0.096
+
 # macros by data flow, west to east
 set cache_orient      MY
 set west_orient       MY
@@ -73,3 +78,29 @@ set scan_chains       12
 set scan_chain_limit  1000
 set scan_fanout       24
 set scan_buffer       BUFx4_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# LVT buffers keep the insertion delay, and with it the 5% derate, short.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer  M5
+set clock_skew_limit  25
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+set setup_margin      10
+set hold_margin       5
+set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# each SRAM input that misses hold gets this pair, not a chain of buffers
+set sram_hold_delay   HB4xp67_ASAP7_75t_R
+set sram_hold_buffer  BUFx2_ASAP7_75t_R
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
