@@ -25,7 +25,7 @@ PERIOD_NS := 1.0
 
 VERILATE := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: bench-top bench-slice latency latency-bad-limit bench-top-poppy bench-slice-poppy latency-poppy
+.PHONY: bench-top bench-slice latency latency-bad-limit bench-top-fourstate bench-slice-fourstate latency-fourstate
 
 # ---------------------------------------------------------------------------
 # Builds
@@ -81,17 +81,17 @@ latency-bad-limit: $(BENCH_DIR)/latency/Vrefit_latency_tb
 # ---------------------------------------------------------------------------
 # The same runs in the team simulator, whose command tools/ gives
 # ---------------------------------------------------------------------------
-bench-top-poppy:
+bench-top-fourstate:
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(TOP_BENCH_FILES) > $(BENCH_DIR)/top.f
-	$(call run_all,$(SIMULATE) -f $(BENCH_DIR)/top.f --top bvh_refit_tb,$(TOP_RUNS),$(BENCH_DIR)/top/poppy,BENCH PASS)
+	$(call run_all,$(SIMULATE) -f $(BENCH_DIR)/top.f --top bvh_refit_tb,$(TOP_RUNS),$(BENCH_DIR)/top/fourstate,BENCH PASS)
 
-bench-slice-poppy:
+bench-slice-fourstate:
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(SLICE_BENCH_FILES) > $(BENCH_DIR)/slice.f
-	$(call run_all,$(SIMULATE) -f $(BENCH_DIR)/slice.f --top refit_slice_tb,$(SLICE_RUNS),$(BENCH_DIR)/slice/poppy,BENCH PASS)
+	$(call run_all,$(SIMULATE) -f $(BENCH_DIR)/slice.f --top refit_slice_tb,$(SLICE_RUNS),$(BENCH_DIR)/slice/fourstate,BENCH PASS)
 
-latency-poppy:
+latency-fourstate:
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(LATENCY_BENCH_FILES) > $(BENCH_DIR)/latency.f
-	$(call run_all,$(SIMULATE) -f $(BENCH_DIR)/latency.f --top refit_latency_tb,limit=6,$(BENCH_DIR)/latency/poppy,LATENCY PASS)
+	$(call run_all,$(SIMULATE) -f $(BENCH_DIR)/latency.f --top refit_latency_tb,limit=6,$(BENCH_DIR)/latency/fourstate,LATENCY PASS)
