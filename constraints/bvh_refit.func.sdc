@@ -91,6 +91,8 @@ set_output_delay {*}$core_outside -min 0   [get_ports scan_out[*]]
 # ---------------------------------------------------------------------------
 # Each reset reaches only its own domain's reset synchroniser, which takes it
 # at any time, so its path is bounded rather than timed to a clock edge, and
-# it has no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] 500
+# it has no hold check. One core period is the bound: rst_n runs from the
+# middle of the north edge to the register block's synchroniser at the west
+# end and to every slice, and all of them must assert within one cycle.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] 1000
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

@@ -45,6 +45,9 @@ module axi_read_master
   logic [SLICES-1:0]               take;
   logic [SLICES-1:0]               grant;
   logic [SLICES-1:0]               full_next;
+  logic [SLICES-1:0]               last_winner;
+  logic [SLICES-1:0]               above;
+  logic                            pick_open;
   logic                            ar_load;
   logic                            request_open;
   logic                            request_load;
@@ -61,6 +64,8 @@ module axi_read_master
   logic [SLICES-1:0]               ready_q;
   logic [SLICES-1:0][31:0]         held_index;
   logic [SLICES-1:0][MISS_TAG-1:0] held_tag;
+  logic [SLICES-1:0]               grant_q;
+  logic [SLICES-1:0]               last_q;
   logic                            request_valid_q;
   logic [31:0]                     request_index_q;
   logic [9:0]                      request_id_q;
@@ -68,6 +73,8 @@ module axi_read_master
   logic [39:5]                     araddr_q;
   logic [10:0]                     arid_q;
   logic                            rready_q;
+  logic                            issued_q;
+  logic                            returned_q;
   logic [COUNT_BITS-1:0]           outstanding_q;
   logic [SLICES-1:0]               fill_valid_q;
   logic [MISS_TAG-1:0]             fill_tag_q;
@@ -80,8 +87,8 @@ module axi_read_master
   assign take         = miss_valid & ready_q;
   assign ar_load      = request_valid_q && (!arvalid_q || m_axi_arready);
   assign request_open = !request_valid_q || ar_load;
-  assign request_load = request_open && |full_q;
-  assign full_next    = take | (full_q & ~(request_load ? grant : '0));
+  assign request_load = request_open && grant_q != '0;
+  assign full_next    = take | (full_q & ~(request_load ? grant_q : '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,21 +123,42 @@ module axi_read_master
 
   assign miss_ready = ready_q;
 
-  // request select
+  // request pick
+  // As in the write master, the winner is registered and selected from in
+  // the next cycle. A miss register stays out of the pick while it holds the
+  // winner.
+  assign pick_open   = grant_q == '0 || request_load;
+  assign last_winner = (grant_q != '0) ? grant_q : last_q;
+
+  always_comb begin
+    for (int i = 0; i < SLICES; i++) begin
+      above[i] = |(last_winner & SLICES'((1 << i) - 1));
+    end
+  end
+
   round_robin #(.REQUESTERS(SLICES)) u_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(full_q),
-    .advance(request_load),
+    .request(full_q & ~grant_q),
+    .above  (above),
     .grant  (grant)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      last_q  <= '0;
+    end else begin
+      if (pick_open)     grant_q <= grant;
+      if (grant_q != '0) last_q  <= grant_q;
+    end
+  end
+
+  // request select
   always_comb begin
     selected_index = '0;
     selected_id    = '0;
     for (int k = 0; k < SLICES; k++) begin
-      selected_index = selected_index | ({32{grant[k]}} & held_index[k]);
-      selected_id    = selected_id | ({10{grant[k]}} & {3'(k), held_tag[k]});
+      selected_index = selected_index | ({32{grant_q[k]}} & held_index[k]);
+      selected_id    = selected_id | ({10{grant_q[k]}} & {3'(k), held_tag[k]});
     end
   end
 
@@ -182,9 +210,10 @@ module axi_read_master
 
   // read data to the fill bus
   // Handshakes are taken from the registers ahead of the port gate. The two
-  // differ only while rst_n is low, when every register is being reset, and
-  // in the first cycle after release, when the memory side, reset with rst_n,
-  // has nothing to send.
+  // differ only while rst_n is low, when every register is being reset or,
+  // in the first cycle, about to be, and in the first cycle after release,
+  // when the memory side, reset with rst_n, has nothing to send. Reads are counted from registered copies of the
+  // handshakes, to keep the port inputs off the counter.
   assign m_axi_rready = rready_q && port_rst_n;
   assign ar_take      = arvalid_q && m_axi_arready;
   assign r_take       = m_axi_rvalid && rready_q;
@@ -192,12 +221,16 @@ module axi_read_master
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rready_q      <= 1'b0;
+      issued_q      <= 1'b0;
+      returned_q    <= 1'b0;
       outstanding_q <= '0;
       fill_valid_q  <= '0;
       error_valid_q <= 1'b0;
     end else begin
       rready_q      <= 1'b1;
-      outstanding_q <= outstanding_q + COUNT_BITS'(ar_take) - COUNT_BITS'(r_take);
+      issued_q      <= ar_take;
+      returned_q    <= r_take;
+      outstanding_q <= outstanding_q + COUNT_BITS'(issued_q) - COUNT_BITS'(returned_q);
       for (int k = 0; k < SLICES; k++) begin
         fill_valid_q[k] <= r_take && m_axi_rid[10:8] == 3'(k);
       end
@@ -221,12 +254,13 @@ module axi_read_master
   assign fill_tag    = fill_tag_q;
   assign fill_data   = fill_data_q;
   assign error_valid = error_valid_q;
-  assign idle        = full_q == '0 && !request_valid_q && !arvalid_q && outstanding_q == '0 &&
+  // A read taken in the last cycle is not counted yet.
+  assign idle        = full_q == '0 && !request_valid_q && !arvalid_q && !issued_q && outstanding_q == '0 &&
                        fill_valid_q == '0;
 
   no_stray_read : assert property (@(posedge clk) disable iff (!rst_n)
-                                   r_take |-> outstanding_q != '0);
+                                   returned_q |-> outstanding_q != '0);
   no_wrap : assert property (@(posedge clk) disable iff (!rst_n)
-                             ar_take |-> outstanding_q != '1);
+                             issued_q |-> outstanding_q != '1);
 
 endmodule

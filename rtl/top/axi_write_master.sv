@@ -37,91 +37,170 @@ module axi_write_master
   output logic                               idle
 );
 
-  logic [SLICES-1:0]      grant;
-  logic [RECORD_BITS-1:0] selected;
-  logic [2:0]             selected_slice;
-  logic                   aw_open;
-  logic                   aw_load;
-  logic                   w_done;
-  logic                   a_done;
-  logic                   stage_open;
-  logic                   room;
-  logic                   load;
-  logic                   b_take;
-  logic                   stage_clk;
-  logic                   address_clk;
+  localparam logic [COUNT_BITS-1:0] COUNT_FULL = '1;
 
-  logic                   w_pending_q;
-  logic                   a_pending_q;
-  logic                   stage_triangle_q;
-  logic [10:0]            stage_node_q;
-  logic [1:0]             stage_slot_q;
-  logic [31:0]            stage_reference_q;
-  logic [BOX_BITS-1:0]    stage_box_q;
-  logic                   awvalid_q;
-  logic [39:0]            awaddr_q;
-  logic                   bready_q;
-  logic [COUNT_BITS-1:0]  outstanding_q;
-  logic                   error_valid_q;
+  logic [SLICES-1:0]            grant;
+  logic [SLICES-1:0]            last_winner;
+  logic [SLICES-1:0]            above;
+  logic                         pick_open;
+  logic [RECORD_BITS-1:0]       selected;
+  logic [2:0]                   selected_slice;
+  logic [1:0]                   entry_free;
+  logic                         room;
+  logic                         load;
+  logic                         w_take;
+  logic                         aw_open;
+  logic                         aw_load;
+  logic                         b_take;
+  logic [1:0]                   stage_triangle;
+  logic [1:0][10:0]             stage_node;
+  logic [1:0][1:0]              stage_slot;
+  logic [1:0][31:0]             stage_reference;
+  logic [1:0][BOX_BITS-1:0]     stage_box;
+  logic [13:0]                  slot_sum;
+  logic                         address_clk;
 
-  // record select
+  logic [SLICES-1:0]            grant_q;
+  logic [SLICES-1:0]            last_q;
+  logic [SLICES-1:0]            popped_q;
+  logic [1:0]                   w_pending_q;
+  logic [1:0]                   a_pending_q;
+  logic                         load_pointer_q;
+  logic                         w_pointer_q;
+  logic                         a_pointer_q;
+  logic [39:18]                 base_high_next_q;
+  logic                         awvalid_q;
+  logic [39:0]                  awaddr_q;
+  logic                         bready_q;
+  logic                         issued_q;
+  logic                         answered_q;
+  logic [COUNT_BITS-1:0]        outstanding_q;
+  logic                         error_valid_q;
+
+  // record pick
+  // The winner is registered and selected from in the next cycle, and the
+  // taken record leaves its buffer one cycle after that. A buffer stays out
+  // of the pick while its head shows a held, taken or leaving record. The
+  // order runs on from the held winner, or from the last one once it is
+  // taken.
+  assign pick_open   = grant_q == '0 || load;
+  assign last_winner = (grant_q != '0) ? grant_q : last_q;
+
+  always_comb begin
+    for (int i = 0; i < SLICES; i++) begin
+      above[i] = |(last_winner & SLICES'((1 << i) - 1));
+    end
+  end
+
   round_robin #(.REQUESTERS(SLICES)) u_arbiter (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .request(record_valid),
-    .advance(load),
+    .request(record_valid & ~grant_q & ~popped_q),
+    .above  (above),
     .grant  (grant)
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q  <= '0;
+      last_q   <= '0;
+      popped_q <= '0;
+    end else begin
+      if (pick_open)     grant_q <= grant;
+      if (grant_q != '0) last_q  <= grant_q;
+      popped_q <= load ? grant_q : '0;
+    end
+  end
+
+  assign record_pop = popped_q;
+
+  // record select
   always_comb begin
     selected       = '0;
     selected_slice = '0;
     for (int k = 0; k < SLICES; k++) begin
-      selected       = selected | ({RECORD_BITS{grant[k]}} & record_data[k]);
-      selected_slice = selected_slice | ({3{grant[k]}} & 3'(k));
+      selected       = selected | ({RECORD_BITS{grant_q[k]}} & record_data[k]);
+      selected_slice = selected_slice | ({3{grant_q[k]}} & 3'(k));
     end
   end
 
-  // staging register
-  // W leaves straight from the staging register, one cycle ahead of its AW,
-  // so that a record can be taken every cycle without a second data register.
+  // staging entries
+  // Two entries take records in turn, and each is free again once both its
+  // W beat and its address have left. A take waits only on a free entry, so
+  // no port ready reaches the pick, the select or the buffers. W and AW leave
+  // in the order of the takes, W up to one cycle ahead of its AW. A write is
+  // counted one cycle after its take, so room keeps a place for a take that
+  // is not counted yet.
+  assign entry_free = ~w_pending_q & ~a_pending_q;
+  assign room       = outstanding_q != COUNT_FULL && !(issued_q && outstanding_q == COUNT_FULL - 1'b1);
+  assign load       = grant_q != '0 && room && entry_free[load_pointer_q];
+  assign w_take     = w_pending_q[w_pointer_q] && m_axi_wready;
   assign aw_open    = !awvalid_q || m_axi_awready;
-  assign aw_load    = a_pending_q && aw_open;
-  assign w_done     = !w_pending_q || m_axi_wready;
-  assign a_done     = !a_pending_q || aw_load;
-  assign stage_open = w_done && a_done;
-  assign room       = outstanding_q != '1;
-  assign load       = stage_open && room && |record_valid;
-  assign record_pop = load ? grant : '0;
+  assign aw_load    = a_pending_q[a_pointer_q] && aw_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_pending_q <= 1'b0;
-      a_pending_q <= 1'b0;
-      awvalid_q   <= 1'b0;
+      w_pending_q    <= '0;
+      a_pending_q    <= '0;
+      load_pointer_q <= 1'b0;
+      w_pointer_q    <= 1'b0;
+      a_pointer_q    <= 1'b0;
+      awvalid_q      <= 1'b0;
     end else begin
-      w_pending_q <= load || !w_done;
-      a_pending_q <= load || !a_done;
-      awvalid_q   <= aw_load || !aw_open;
+      for (int e = 0; e < 2; e++) begin
+        if (load && load_pointer_q == 1'(e)) begin
+          w_pending_q[e] <= 1'b1;
+          a_pending_q[e] <= 1'b1;
+        end else begin
+          if (w_take && w_pointer_q == 1'(e))  w_pending_q[e] <= 1'b0;
+          if (aw_load && a_pointer_q == 1'(e)) a_pending_q[e] <= 1'b0;
+        end
+      end
+      if (load)    load_pointer_q <= !load_pointer_q;
+      if (w_take)  w_pointer_q    <= !w_pointer_q;
+      if (aw_load) a_pointer_q    <= !a_pointer_q;
+      awvalid_q <= aw_load || !aw_open;
     end
   end
 
-  clock_gate u_stage_gate (
-    .clk        (clk),
-    .enable     (load),
-    .test_enable(scan_en),
-    .gated_clk  (stage_clk)
-  );
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic                entry_clk;
+    logic                triangle_q;
+    logic [10:0]         node_q;
+    logic [1:0]          slot_q;
+    logic [31:0]         reference_q;
+    logic [BOX_BITS-1:0] box_q;
 
-  always_ff @(posedge stage_clk) begin
-    stage_triangle_q  <= selected[0];
-    stage_node_q      <= {selected_slice, selected[8:1]};
-    stage_slot_q      <= selected[10:9];
-    stage_reference_q <= selected[42:11];
-    stage_box_q       <= selected[234:43];
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load && load_pointer_q == 1'(e)),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      triangle_q  <= selected[0];
+      node_q      <= {selected_slice, selected[8:1]};
+      slot_q      <= selected[10:9];
+      reference_q <= selected[42:11];
+      box_q       <= selected[234:43];
+    end
+
+    assign stage_triangle[e]  = triangle_q;
+    assign stage_node[e]      = node_q;
+    assign stage_slot[e]      = slot_q;
+    assign stage_reference[e] = reference_q;
+    assign stage_box[e]       = box_q;
   end
 
   // write address
+  // The slot offset spans bits 17:5 only, so the upper bits take the base or
+  // its registered successor by the carry. The base changes only while the
+  // unit is idle, long before any record.
+  assign slot_sum = {1'b0, rbase[17:5]} + {1'b0, stage_node[a_pointer_q], stage_slot[a_pointer_q]};
+
+  always_ff @(posedge clk) begin
+    base_high_next_q <= rbase[39:18] + 1'b1;
+  end
+
   clock_gate u_address_gate (
     .clk        (clk),
     .enable     (aw_load),
@@ -130,7 +209,7 @@ module axi_write_master
   );
 
   always_ff @(posedge address_clk) begin
-    awaddr_q <= rbase + {22'd0, stage_node_q, stage_slot_q, 5'd0};
+    awaddr_q <= {slot_sum[13] ? base_high_next_q : rbase[39:18], slot_sum[12:0], rbase[4:0]};
   end
 
   assign m_axi_awaddr  = awaddr_q;
@@ -140,32 +219,43 @@ module axi_write_master
   assign m_axi_awvalid = awvalid_q && port_rst_n;
 
   // write data
-  assign m_axi_wdata  = {stage_triangle_q, 19'd0, pass_tag, stage_reference_q, stage_box_q};
+  assign m_axi_wdata  = {stage_triangle[w_pointer_q], 19'd0, pass_tag, stage_reference[w_pointer_q],
+                         stage_box[w_pointer_q]};
   assign m_axi_wstrb  = '1;
   assign m_axi_wlast  = 1'b1;
-  assign m_axi_wvalid = w_pending_q && port_rst_n;
+  assign m_axi_wvalid = w_pending_q[w_pointer_q] && port_rst_n;
 
   // responses
   // The handshake is taken ahead of the port gate, as in the read master.
+  // Takes and answers are counted from registered copies, to keep the port
+  // inputs off the counter. The count runs one cycle late, which only holds
+  // idle low a little longer, because a taken write holds its W pending in
+  // the cycle before it is counted.
   assign m_axi_bready = bready_q && port_rst_n;
   assign b_take       = m_axi_bvalid && bready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bready_q      <= 1'b0;
+      issued_q      <= 1'b0;
+      answered_q    <= 1'b0;
       outstanding_q <= '0;
       error_valid_q <= 1'b0;
     end else begin
       bready_q      <= 1'b1;
-      outstanding_q <= outstanding_q + COUNT_BITS'(load) - COUNT_BITS'(b_take);
+      issued_q      <= load;
+      answered_q    <= b_take;
+      outstanding_q <= outstanding_q + COUNT_BITS'(issued_q) - COUNT_BITS'(answered_q);
       error_valid_q <= b_take && m_axi_bresp != 2'b00;
     end
   end
 
   assign error_valid = error_valid_q;
-  assign idle        = !w_pending_q && !a_pending_q && !awvalid_q && outstanding_q == '0;
+  assign idle        = w_pending_q == '0 && a_pending_q == '0 && !awvalid_q && outstanding_q == '0;
 
   no_stray_response : assert property (@(posedge clk) disable iff (!rst_n)
-                                       b_take |-> outstanding_q != '0);
+                                       answered_q |-> outstanding_q != '0);
+  uncounted_write_held : assert property (@(posedge clk) disable iff (!rst_n)
+                                          issued_q |-> w_pending_q != '0);
 
 endmodule

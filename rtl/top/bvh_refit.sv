@@ -76,6 +76,7 @@ module bvh_refit
   // Resets
   // ------------------------------------------------------------------------
   logic core_rst_n;
+  logic hub_rst_n;
   logic port_rst_n;
   logic lite_domain_rst_n;
   logic lite_core_rst_n;
@@ -84,6 +85,17 @@ module bvh_refit
     .clk      (clk),
     .rst_in_n (rst_n),
     .rst_out_n(core_rst_n)
+  );
+
+  // The hub takes the core reset from a register of its own, one cycle late,
+  // so that its reset tree starts among its flip-flops and not at the
+  // register block. Meanwhile the port gate below holds the handshakes low,
+  // and the slices are in reset from rst_n.
+  pipe_stage #(.WIDTH(1), .RESET(1'b0)) u_hub_reset (
+    .clk     (clk),
+    .rst_n   (core_rst_n),
+    .in_data (core_rst_n),
+    .out_data(hub_rst_n)
   );
 
   // A synchroniser of its own, with few loads, gates the AXI4 and stream
@@ -209,11 +221,12 @@ module bvh_refit
   );
 
   // ------------------------------------------------------------------------
-  // Control out to the hub, status back
+  // Control out to the hub and the slices, status back
   // ------------------------------------------------------------------------
   // A register midway in each direction keeps every leg between the register
   // block at the west end and the hub at the middle of the band under about
-  // 500 um. The hub stage then reaches every slice within 450 um.
+  // 500 um. Each slice then takes its controls through a stage of its own,
+  // in the slice loop below.
   logic [CONTROL_BITS-1:0] control_west;
   logic [CONTROL_BITS-1:0] control_mid;
   logic [CONTROL_BITS-1:0] control_hub;
@@ -334,7 +347,7 @@ module bvh_refit
 
   leaf_steer u_leaf_steer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (hub_rst_n),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .stream_run      (stream_run),
@@ -352,7 +365,7 @@ module bvh_refit
 
   update_hub u_update_hub (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (hub_rst_n),
     .scan_en       (scan_en),
     .upd_out_valid (upd_out_valid),
     .upd_out_data  (upd_out_data),
@@ -372,7 +385,7 @@ module bvh_refit
 
   axi_read_master u_read_master (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (hub_rst_n),
     .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .vbase        (vbase),
@@ -402,7 +415,7 @@ module bvh_refit
 
   axi_write_master u_write_master (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (hub_rst_n),
     .port_rst_n   (port_rst_n),
     .scan_en      (scan_en),
     .rbase        (rbase),
@@ -430,7 +443,7 @@ module bvh_refit
 
   status_merge u_status_merge (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (hub_rst_n),
     .stat_idle           (stat_idle),
     .stat_ready          (stat_ready),
     .stat_error_valid    (stat_error_valid),
@@ -460,7 +473,27 @@ module bvh_refit
 
   assign chain[0] = scan_in[SLICE_CHAINS-1:0];
 
+  // A stage shared by several slices was placed with its output inverter
+  // at the middle of its loads, so the way to the nearest slice doubled back
+  // and ran 600 um. A stage of one slice lies on the way to that slice. The
+  // slice stages have no reset, so that the core reset need not reach along
+  // the whole strip. They are cleared from the reset hub stage within two
+  // cycles, and rst_n is held low for at least eight.
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    logic                 slice_meta_valid;
+    logic                 slice_sweep;
+    logic                 slice_start;
+    logic [TAG_BITS-1:0]  slice_pass_tag;
+    logic [7:0]           slice_meta_entry;
+    logic [META_BITS-1:0] slice_meta_data;
+
+    pipe_stage #(.WIDTH(11 + META_BITS + TAG_BITS), .RESET(1'b0)) u_control (
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .in_data ({meta_valid[k], cfg_sweep, cfg_start, meta_data, meta_entry, pass_tag}),
+      .out_data({slice_meta_valid, slice_sweep, slice_start, slice_meta_data, slice_meta_entry, slice_pass_tag})
+    );
+
     refit_slice u_slice (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -480,12 +513,12 @@ module bvh_refit
       .upd_in_valid    (upd_in_valid[k]),
       .upd_in_data     (upd_in_data[k]),
       .upd_in_credit   (upd_in_credit[k]),
-      .meta_valid      (meta_valid[k]),
-      .meta_entry      (meta_entry),
-      .meta_data       (meta_data),
-      .cfg_pass_tag    (pass_tag),
-      .cfg_start       (cfg_start),
-      .cfg_sweep       (cfg_sweep),
+      .meta_valid      (slice_meta_valid),
+      .meta_entry      (slice_meta_entry),
+      .meta_data       (slice_meta_data),
+      .cfg_pass_tag    (slice_pass_tag),
+      .cfg_start       (slice_start),
+      .cfg_sweep       (slice_sweep),
       .stat_idle       (stat_idle[k]),
       .stat_ready      (stat_ready[k]),
       .stat_error_valid(stat_error_valid[k]),

@@ -2,74 +2,121 @@
 // credit_buffer.sv : two-entry message buffer behind a credit
 // ===========================================================================
 module credit_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH        = 8,
+  parameter int FLAG_BITS    = 1,
+  parameter bit LAND_IN_HEAD = 1'b1
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             write,
-  input  logic [WIDTH-1:0] write_data,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data,
-  output logic             empty
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 write,
+  input  logic [FLAG_BITS-1:0] write_flags,
+  input  logic [WIDTH-1:0]     write_data,
+  input  logic                 pop,
+  output logic [FLAG_BITS-1:0] head_flags,
+  output logic [WIDTH-1:0]     head_data,
+  output logic                 empty
 );
 
-  logic [1:0]            entry_valid_q;
-  logic                  write_pointer_q;
-  logic                  read_pointer_q;
-  logic [1:0]            entry_load;
-  logic [1:0]            entry_clk;
-  logic [1:0][WIDTH-1:0] entry_data;
+  logic                 head_valid;
+  logic                 tail_valid_q;
+  logic [FLAG_BITS-1:0] head_flags_q;
+  logic [FLAG_BITS-1:0] tail_flags_q;
+  logic [WIDTH-1:0]     head_q;
+  logic [WIDTH-1:0]     tail_q;
+  logic                 head_load;
+  logic                 tail_load;
+  logic                 head_clk;
+  logic                 tail_clk;
 
   // entry control
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid_q   <= 2'b00;
-      write_pointer_q <= 1'b0;
-      read_pointer_q  <= 1'b0;
-    end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (entry_load[i]) begin
-          entry_valid_q[i] <= 1'b1;
-        end else if (pop && read_pointer_q == 1'(i)) begin
-          entry_valid_q[i] <= 1'b0;
-        end
+  // The head is a fixed register, so that readers see no pointer select, and
+  // its flags are reset registers that read zero while it is empty. Every
+  // message carries a set flag. A write never meets a full buffer: the
+  // sender holds a credit for it.
+  assign head_valid = head_flags_q != '0;
+
+  if (LAND_IN_HEAD) begin : g_land_head
+    // A message lands in the head when that is free or leaving and the tail
+    // is empty, at the cost of a select in front of the head. The pop comes
+    // over a long wire from the crossbar, so it selects last.
+    logic [FLAG_BITS-1:0] landing_flags;
+    logic [FLAG_BITS-1:0] flags_after_pop;
+    logic [FLAG_BITS-1:0] flags_kept;
+
+    assign head_load       = tail_valid_q ? pop : write && (!head_valid || pop);
+    assign tail_load       = write && head_valid;
+    assign landing_flags   = write ? write_flags : '0;
+    assign flags_after_pop = tail_valid_q ? tail_flags_q : landing_flags;
+    assign flags_kept      = head_valid ? head_flags_q : landing_flags;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_flags_q <= '0;
+        tail_valid_q <= 1'b0;
+      end else begin
+        head_flags_q <= pop ? flags_after_pop : flags_kept;
+        tail_valid_q <= pop ? 1'b0 : tail_valid_q || tail_load;
       end
-      if (write) write_pointer_q <= !write_pointer_q;
-      if (pop)   read_pointer_q  <= !read_pointer_q;
+    end
+
+    always_ff @(posedge head_clk) begin
+      head_q <= tail_valid_q ? tail_q : write_data;
+    end
+  end else begin : g_land_tail
+    // Every message lands in the tail and moves up one cycle later, so the
+    // head needs no select.
+    assign head_load = tail_valid_q && (!head_valid || pop);
+    assign tail_load = write;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_flags_q <= '0;
+        tail_valid_q <= 1'b0;
+      end else begin
+        if (head_load) begin
+          head_flags_q <= tail_flags_q;
+        end else if (pop) begin
+          head_flags_q <= '0;
+        end
+        tail_valid_q <= write || (tail_valid_q && !head_load);
+      end
+    end
+
+    always_ff @(posedge head_clk) begin
+      head_q <= tail_q;
     end
   end
 
   // entry storage
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    assign entry_load[i] = write && write_pointer_q == 1'(i);
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
 
-    clock_gate u_gate (
-      .clk        (clk),
-      .enable     (entry_load[i]),
-      .test_enable(scan_en),
-      .gated_clk  (entry_clk[i])
-    );
+  clock_gate u_tail_gate (
+    .clk        (clk),
+    .enable     (tail_load),
+    .test_enable(scan_en),
+    .gated_clk  (tail_clk)
+  );
 
-    logic [WIDTH-1:0] data_q;
-
-    always_ff @(posedge entry_clk[i]) begin
-      data_q <= write_data;
-    end
-
-    assign entry_data[i] = data_q;
+  always_ff @(posedge tail_clk) begin
+    tail_flags_q <= write_flags;
+    tail_q       <= write_data;
   end
 
-  // head
-  assign head_valid = entry_valid_q[read_pointer_q];
-  assign head_data  = entry_data[read_pointer_q];
-  assign empty      = entry_valid_q == 2'b00;
+  assign head_flags = head_flags_q;
+  assign head_data  = head_q;
+  assign empty      = !head_valid && !tail_valid_q;
 
-  // the sender holds a credit for every write
   overflow : assert property (@(posedge clk) disable iff (!rst_n)
-                              write |-> !entry_valid_q[write_pointer_q]);
+                              write |-> !tail_valid_q || (!LAND_IN_HEAD && head_load));
   underflow : assert property (@(posedge clk) disable iff (!rst_n)
                                pop |-> head_valid);
+  flagged : assert property (@(posedge clk) disable iff (!rst_n)
+                             write |-> write_flags != '0);
 
 endmodule

@@ -58,7 +58,8 @@ module leaf_steer
 
   // stream handshake
   // A beat is taken on ready_q alone: the port gate differs from it only while
-  // rst_n is low, when this block is being reset.
+  // rst_n is low, when this block is being reset or, in the first cycle,
+  // about to be.
   assign leaf_ready = ready_q && port_rst_n;
   assign take       = leaf_valid && ready_q;
 

@@ -1,35 +1,37 @@
 // ===========================================================================
-// round_robin.sv : round-robin arbiter with one-hot grant
+// round_robin.sv : round-robin pick with one-hot grant
 // ===========================================================================
 module round_robin #(
   parameter int REQUESTERS = 6
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
   input  logic [REQUESTERS-1:0] request,
-  input  logic                  advance,
+  input  logic [REQUESTERS-1:0] above,
   output logic [REQUESTERS-1:0] grant
 );
 
-  logic [REQUESTERS-1:0]   first_q;
-  logic [2*REQUESTERS-1:0] doubled;
-  logic [2*REQUESTERS-1:0] below_first;
-  logic [2*REQUESTERS-1:0] eligible;
-  logic [2*REQUESTERS-1:0] pick;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] ahead;
+  logic [REQUESTERS-1:0]                 blocked;
 
-  // first requester at or after the pointer
-  assign doubled     = {request, request};
-  assign below_first = {{REQUESTERS{1'b0}}, first_q} - 1'b1;
-  assign eligible    = doubled & ~below_first;
-  assign pick        = eligible & (~eligible + 1'b1);
-  assign grant       = pick[REQUESTERS-1:0] | pick[2*REQUESTERS-1:REQUESTERS];
+  // order after the last winner
+  // The caller holds the mask of positions above the last winner (zero
+  // before the first). Those come first and the rest follow, each group in
+  // ascending order. The order is known from the mask alone, so a request
+  // passes only an AND-OR and one gate to its grant.
+  always_comb begin
+    for (int i = 0; i < REQUESTERS; i++) begin
+      for (int k = 0; k < REQUESTERS; k++) begin
+        if (k < i)      ahead[i][k] = above[k] || !above[i];
+        else if (k > i) ahead[i][k] = above[k] && !above[i];
+        else            ahead[i][k] = 1'b0;
+      end
+    end
+  end
 
-  // pointer moves past the winner
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_q <= REQUESTERS'(1);
-    end else if (advance && |grant) begin
-      first_q <= {grant[REQUESTERS-2:0], grant[REQUESTERS-1]};
+  // first requester in that order
+  always_comb begin
+    for (int i = 0; i < REQUESTERS; i++) begin
+      blocked[i] = |(request & ahead[i]);
+      grant[i]   = request[i] && !blocked[i];
     end
   end
 
