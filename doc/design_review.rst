@@ -16,15 +16,19 @@ one is minor. The plan was fixed for all fourteen, and no requirement was
 eased. A second review of the plan raised three more cases (R2-1 to R2-3),
 which also held and are fixed in the Interface Specification.
 
-The findings are listed in the following table. Bench cases are named as they
-are run, ``bvh_refit_tb +test=NAME``. The protocol models are the message
-model (two slices and the hub, both classes, finite queues) and the node
-update pipeline model. The names are those of the planned runs, and their
-results are recorded with the runs, not here.
+The findings are listed in the following table. The last column names the
+bench run (``+test=NAME`` of the top bench ``bvh_refit_tb`` or of the slice
+bench ``refit_slice_tb``) and the case that the bench prints, or the layout
+run that gives the figure. Every bench case named passed at commit 6eccbb9,
+and the top bench and the completion latency test passed again at commit
+8041806. The protocol models are the message model (two slices and the hub,
+both classes, finite queues) and the node update pipeline model (Protocol
+Models, sections 2 and 3). A check that does not exist yet is marked as not
+yet covered.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 38 9 30 16
+   :widths: 6 30 8 28 28
 
    * - ID
      - Failing case
@@ -38,8 +42,7 @@ results are recorded with the runs, not here.
      - serious
      - The 256 valid bits are flip-flops beside the cache, cleared in one
        cycle at each START (Specification, section 4.1).
-     - ``+test=frames``: two passes over the same indices with moved
-       vertices.
+     - Top bench ``passes``, case ``DR-01 two_passes_moved_vertices``.
    * - DR-02
      - Two arrivals for one parent in consecutive slots. The second reads the
        meta word before the first writes it, sees the old pass tag, and both
@@ -49,8 +52,9 @@ results are recorded with the runs, not here.
      - The whole entry (union, arrival count, pass tag) is forwarded from the
        result register to any later arrival for the same node
        (Specification, section 4.4).
-     - Pipeline model. ``+test=forwarding``: two completions for one parent
-       in one cycle, and triangles of one leaf back to back.
+     - Pipeline model. Top bench ``passes``, case
+       ``DR-02 sibling_completions``. Slice bench ``forwarding``, case
+       ``back_to_back_arrivals``.
    * - DR-03
      - The first triangle of a leaf misses while the next three hit and take
        slots 0 to 2. The record order follows memory timing, changes from
@@ -58,8 +62,9 @@ results are recorded with the runs, not here.
      - serious
      - Every triangle takes a miss queue entry and entries leave in stream
        order, so the slot is the position of the triangle in its leaf. About
-       14 entries cover a 40-cycle latency (Specification, section 4.2).
-     - ``+test=ordering``: misses on the first triangle of leaves, record
+       14 entries cover a 40-cycle latency. The RTL has 17 (Specification,
+       section 4.2).
+     - Top bench ``passes``, case ``DR-03 first_triangle_misses``, record
        image compared with the reference model.
    * - DR-04
      - The last record write of a leaf waits behind other writes of its
@@ -69,8 +74,8 @@ results are recorded with the runs, not here.
      - DONE waits for the root completion and for every pipeline, queue and
        hub buffer to drain with no B response owed (Specification,
        section 5.5).
-     - ``+test=ordering``: slowed write channel, memory checked at
-       ``irq_done``.
+     - Top bench ``writes``, case ``DR-04 slow_write_channel``, memory
+       checked at ``irq_done``.
    * - DR-05
      - A ``lite_clk`` launch at 0 ns must reach slice 5, about 900 um from
        the register block, by the ``core_clk`` edge at 1 ns. It cannot meet
@@ -80,8 +85,11 @@ results are recorded with the runs, not here.
        500 um apart both ways. A write crosses as a level held for one
        ``lite_clk`` cycle and is taken by an edge detector (Specification,
        section 5.4).
-     - Placed timing of the top in ``func`` at SS. ``+test=registers``:
-       configuration written in each phase of ``lite_clk``.
+     - Top bench ``registers``, cases
+       ``DR-05 configuration_lite_phase_0`` and
+       ``DR-05 configuration_lite_phase_1``. Placed timing of the
+       top in ``func`` at SS, -23.1 ps with ideal clocks (commit 8041806).
+       Routed timing of the top is not yet covered.
    * - DR-06
      - A core reset alone while an AW is accepted and its W beat still
        waits. WVALID drops and the L1 pairs the next W with the old AW. R
@@ -92,8 +100,9 @@ results are recorded with the runs, not here.
        Specification, section 9.1). Draining during reset was rejected,
        because the port would then accept transfers while the logic behind
        it is in reset.
-     - ``+test=reset_core``: reads and a split AW and W outstanding, memory
-       model reset with ``rst_n``.
+     - Top bench ``resets``, case
+       ``DR-06 core_reset_reads_and_split_write_outstanding``, memory model
+       reset with ``rst_n``.
    * - DR-07
      - The meta macro has no write mask, and a whole-word sweep erased the
        topology. A lite reset returned a software pass tag to its reset
@@ -104,8 +113,11 @@ results are recorded with the runs, not here.
        reset and before the tag wraps keeps the topology. An arrival at a
        node with child count 0, or beyond it, is an error (Interface
        Specification, sections 7 and 8).
-     - ``+test=reset_core`` (topology kept), ``+test=reset_lite``,
-       ``+test=wrap``, ``+test=errors`` (arrival at an unloaded node).
+     - Top bench ``resets``, cases
+       ``DR-07 core_reset_between_passes_topology_kept`` and
+       ``DR-07 lite_reset_alone_mid_pass``. Top bench ``tag_wrap``, case
+       ``DR-07 pass_tag_wrap``. Top bench ``errors``, case
+       ``DR-07 error_1_unloaded_node``.
    * - DR-08
      - With AWREADY low, the outbound queues of two slices fill, each head a
        completion for the other slice, the hub registers between them are
@@ -116,9 +128,9 @@ results are recorded with the runs, not here.
        and hub credits. Record writes drain only into the write master. A
        completion that finds its queue full sets a pending bit and is sent
        later (Specification, sections 4.5 and 4.6).
-     - Message model (deadlock, exactly-once completion).
-       ``+test=random``: alternating parents across two slices with AWREADY
-       held low.
+     - Message model (deadlock, exactly-once completion). Top bench
+       ``writes``, case ``DR-08 alternating_parents_awready_low``. Slice
+       bench ``pending``, cases ``pending_completions_*``.
    * - DR-09
      - A 500 um band wire repeated for 160 ps needs about one more repeater
        for 110 ps. The two broadcasts alone need about 1,080 added cells,
@@ -127,8 +139,9 @@ results are recorded with the runs, not here.
      - The long band wires are repeated for 110 ps in the base revision, and
        every routed base run reports the nets over 110 ps and the endpoints
        short at 10 ps (Specification, section 12).
-     - Nets-over-110-ps count on every routed base run, and the
-       touched-instance report of the next stepping.
+     - Nets over 110 ps counted on every routed run, 17 in the slice
+       (worst 124.8 ps, run 6). The top is not yet routed, and the
+       touched-instance report of the next stepping does not exist yet.
    * - DR-10
      - Four-triangle queues for each slice in the hub (2,500 flip-flops),
        crossbar registers (2,440) and selects (5,500), port buffers, band
@@ -138,7 +151,11 @@ results are recorded with the runs, not here.
      - The leaf queues moved into the slices, and the hub sends triangles
        from one register over a shared bus with a valid and a credit for each
        slice. Repeaters, port and hold buffers are counted in the estimate.
-     - Cell counts at the first synthesis and after routing of each level.
+     - Cell counts. Slice 23,808 at synthesis (run 2) and 30,674 after
+       routing (run 6). Top 22,934 at synthesis (commit 1c6aa1c) and 24,331
+       (commit 8041806), over the 16,000 of the fix, because the hub
+       buffers behind the credits were not counted (Specification, section
+       2). The top is not yet routed.
    * - DR-11
      - The band was sized at 35 tracks a micron, which needs M2, where a
        wire meets 160 ps for only about 140 um. On M4 and M6 at 80%, 1,700
@@ -147,8 +164,10 @@ results are recorded with the runs, not here.
      - The band is sized on M4 and M6 alone, the strip is widened to about
        1,080 um, and the slice outline is derived again at about 170 x 88 um
        (Specification, section 9).
-     - Global route of the top without overflow. Floorplan check of aspect
-       ratio and channel width.
+     - Top floorplan (commit 8041806): band 74.25 um from 2,164 wires,
+       6.68 : 1, channels 9.99 um, reported by the floorplan step with no
+       check that fails on them. Global route overflow of the top is not yet
+       covered, because the top is not yet routed.
    * - DR-12
      - Each SRAM input needs 50 ps of hold. Five buffers on each of the 402
        inputs of a slice, plus the scan-path repair, take 7% to 9% of the
@@ -159,7 +178,8 @@ results are recorded with the runs, not here.
        one buffer, hold inside a slice keeps 5 ps of margin, and the next
        stepping resizes hold buffers in place (Specification, sections 11
        and 12).
-     - Hold-buffer share of cell area on every routed run of each level.
+     - Hold-cell share of cell area on every routed run, 2.26% in the slice
+       (run 6). The top is not yet routed.
    * - DR-13
      - Every SRAM pin is on M4 on the left edge of the macro. With both
        node-memory columns at the east edge, the pins of the outer column
@@ -168,8 +188,8 @@ results are recorded with the runs, not here.
      - The two columns stand on either side of the node update logic with
        their pins facing it, and the cache at the west edge is mirrored to
        face east (Specification, section 9.4).
-     - Floorplan check of macro orientation and pin-edge facing. Global
-       route of the slice without overflow.
+     - Floorplan check of the slice (macro orientation and pin edges),
+       which passes. Global route of the slice with no overflow (run 6).
    * - DR-14
      - The spare sixth cycle of the completion latency cannot take a
        register on one 500 um leg, because the other leg would need one too,
@@ -177,8 +197,9 @@ results are recorded with the runs, not here.
      - minor
      - Both legs take one cycle on M4 and M6, and the sixth cycle is kept as
        margin (Specification, section 6).
-     - Completion latency test, slice 0 to slice 5 and within one slice.
-       Placed timing of the links.
+     - Completion latency test (``limit=6``), 5 cycles for all 36 slice
+       pairs (commit 6eccbb9). Placed timing of the links with stand-in
+       slice views (commit 8041806). Routed timing is not yet covered.
    * - R2-1
      - Software loads topology at the full rate, and writes are accepted in
        two consecutive ``lite_clk`` cycles. Their one-cycle levels join into
@@ -188,7 +209,7 @@ results are recorded with the runs, not here.
      - The write readies stay low for at least one ``lite_clk`` cycle after
        each accepted write, and every accepted write takes effect once, in
        order (Interface Specification, section 4.3).
-     - ``+test=registers``: writes at the full rate.
+     - Top bench ``registers``, case ``full_rate_writes``.
    * - R2-2
      - The bases sat in the ``lite_clk`` register block under
        ``lite_rst_n``. A lite reset alone during a pass clears them, and the
@@ -198,8 +219,8 @@ results are recorded with the runs, not here.
      - Every register is in the core domain and reset by ``rst_n`` only.
        ``lite_rst_n`` resets only the AXI4-Lite handshake (Interface
        Specification, section 9.2).
-     - ``+test=reset_lite``: lite reset alone in mid-pass, records checked
-       at their base.
+     - Top bench ``resets``, case ``DR-07 lite_reset_alone_mid_pass``,
+       records checked at their base.
    * - R2-3
      - An error ends a pass while the traversal unit still offers triangles
        of it. If the unit stalls, they enter the next pass and break its
@@ -209,17 +230,42 @@ results are recorded with the runs, not here.
      - After an error the unit takes and drops beats until software has
        stopped the stream and written ACK, and accepts START only once all
        earlier work has drained (Interface Specification, section 8).
-     - ``+test=errors``: error in mid-stream with the stream still running,
-       then ACK and a clean pass.
+     - Top bench ``errors``, cases ``DR-07 error_1_unloaded_node``,
+       ``error_2_*`` to ``error_6_*`` and ``error_7_stop``, each an error in
+       mid-stream followed by ACK and a pass checked to contain only its own
+       triangles.
 
 2 Changes not yet reviewed
 ==========================
 
-Two points arose while the specification was written and have not had this
-review. The band count of the plan left out the traffic between the register
-block and the hub (about 360 wires), which raises the band from 59 to 73 um
-and brings the strip to 6.6 : 1 (Specification, section 9.2). Carrying the
-bases and the root box as 32-bit words would recover about 7 : 1, and is
-open. An AXI4-Lite transfer accepted before a core reset alone is answered
-with SLVERR, because the AXI4-Lite master is not reset with ``rst_n``
-(Specification, section 3.2).
+The points in the following table arose while the design was built and have
+not had this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Change
+     - Reason and place
+   * - Band of 74.25 um from 2,164 wires, strip at 6.68 : 1 against about
+       7 : 1
+     - The plan's band count left out the traffic between the register
+       block and the hub (355 wires with the root box). Carrying the bases
+       and the root box as 32-bit words would recover about 7 : 1, and is
+       open (Specification, section 9.1).
+   * - Top of 24,331 cells against 16,000
+     - The hub buffers behind two credits of each class and slice were not
+       in the estimate (Specification, section 2).
+   * - ``MISS_QUEUE_DEPTH`` of 17 against about 14
+     - The gather unit bench needs 16 or more for the port bound, and 17 is
+       nearest the slice's 24,000 cells (Specification, section 4.2).
+   * - AXI4-Lite access at a core reset alone
+     - An access held on the ``lite_clk`` side runs after the reset, and only
+       one caught while crossing is answered with SLVERR (Interface
+       Specification, section 9.1).
+   * - ``TOPO`` child count of 5 to 7
+     - Stored and counted as written, with undefined record contents
+       (Interface Specification, section 4.1). No bench case covers it yet.
+   * - Unit throughput of 1.458 cycles a triangle against about 0.7
+     - Bounded by the AXI4 write data channel at 1.33 (Specification,
+       section 7). Open.

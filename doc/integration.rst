@@ -51,9 +51,15 @@ AXI4 requires both ends of a link to be reset together. The L1 side of the
 ``m_axi_*`` port must therefore be reset by the same ``rst_n`` as the unit,
 and must not be reset alone. The unit does not drain outstanding
 transactions while in reset, because its port would then accept transfers
-while the logic behind it is in reset. The AXI4-Lite master is reset with
-``lite_rst_n``. A transfer that it has outstanding when a core reset alone
-begins is answered with SLVERR.
+while the logic behind it is in reset. The unit may give the W beat of a
+record write before its AW, so the L1 must accept W ahead of AW (Interface
+Specification, section 6.2).
+
+The AXI4-Lite master is reset with ``lite_rst_n`` only. A transfer that it
+has outstanding when a core reset alone begins is held and runs after the
+reset, unless the reset catches it while it crosses to the core side, when it
+is answered with SLVERR and has no effect (Interface Specification, section
+9.1).
 
 2.3 Software quiesce before a core reset
 ----------------------------------------
@@ -67,7 +73,9 @@ A core reset alone is taken only with the unit quiet:
    until the reset.
 4. Assert ``rst_n``, with the L1 side of the AXI4 port.
 5. After release, poll ``STATUS`` until BUSY is 0 (end of the sweep), and
-   write ``VBASE_*`` and ``RBASE_*`` again. The topology is kept.
+   write ``VBASE_*`` and ``RBASE_*`` again. The topology is kept, except a
+   ``TOPO`` write answered just before the reset, which is written again
+   (Interface Specification, section 9.1).
 
 A reset of ``lite_rst_n`` alone does not disturb a running pass. A write
 accepted before it may or may not have taken effect and is not answered, so
@@ -79,10 +87,10 @@ software reads the register back.
 A pass is run as follows:
 
 1. Wait until ``STATUS.BUSY`` is 0.
-2. Write ``TOPO`` for each node whose topology has changed, and set
-   ``VBASE_*`` and ``RBASE_*`` with the alignment of section 4.1 of the
-   Interface Specification. These writes are refused with SLVERR while the
-   unit is busy.
+2. Write ``TOPO`` for each node whose topology has changed, with a child
+   count of 1 to 4, and set ``VBASE_*`` and ``RBASE_*`` with the alignment
+   of section 4.1 of the Interface Specification. These writes are refused
+   with SLVERR while the unit is busy.
 3. Write ``CTRL.START``. If the pass tag is about to wrap, the tag sweep runs
    first, with ``STATUS.SWEEP`` set, and ``leaf_ready`` stays low meanwhile.
 4. Let the traversal unit send every triangle of the pass exactly once. The
@@ -94,6 +102,9 @@ A pass is run as follows:
 
 Register writes may be issued back to back at the full AXI4-Lite rate. The
 unit paces them with its ready outputs and applies each one once, in order.
+The accesses that are answered with SLVERR, and the response timing, are
+given in sections 4.3 and 4.4 of the Interface Specification. A ``TOPO``
+child count of 5 to 7 is accepted but leaves the node's record undefined.
 
 4 Errors, DISCARD and ACK
 =========================
@@ -109,8 +120,12 @@ work already inside finishes. Software then:
 4. polls ``STATUS`` until BUSY and DISCARD are 0,
 5. corrects the cause and writes START, which clears ERROR.
 
-Only then does a new pass begin, and it contains only its own triangles. The
-usual causes of each code are listed in the following table.
+Only then does a new pass begin, and it contains only its own triangles.
+DONE stays 0 after a pass that ended with an error, while ``ROOT_*`` takes
+the box of any root completion that still arrives. When several errors are
+reported in one cycle, the unit records the first in a fixed order
+(Interface Specification, section 8). The usual causes of each code are
+listed in the following table.
 
 ====  =====================================  ==========================================
 Code  Usual cause                            Software action
@@ -123,6 +138,10 @@ Code  Usual cause                            Software action
 6     write error on the memory fabric       check ``RBASE_*`` and the fabric
 7     STOP written                           none
 ====  =====================================  ==========================================
+
+A STOP written during a tag sweep also ends with ERR_CODE 7 and DISCARD. After
+ACK the unit waits for the sweep to end before BUSY clears, and at the tag
+wrap the pass tag does not advance, so the next START sweeps again.
 
 5 Interrupt
 ===========
@@ -149,7 +168,7 @@ Chains    Contents                                            Clock pin
 
 ``scan_in[15:0]`` and ``scan_en`` are on the west edge and ``scan_out[15:0]``
 on the east edge. The reset synchronisers are not on any chain. Chain lengths
-and the load time are estimated in the Specification, section 11.
+and the load time are given in the Specification, section 11.
 
 7 Pins
 ======
@@ -179,14 +198,33 @@ SDC                  constraints of each level, for ``func`` and ``shift``
 ECO scripts          the next-stepping script of each level
 ===================  ==========================================================
 
-9 Not yet built or measured
-===========================
+The state of each view is listed in the following table.
 
-No figure in these documents comes yet from a synthesis, placement, routing or
-sign-off run, and none of the views above has been delivered. Every size,
-delay and power figure in the Specification is an estimate, including the
-outline of about 1,075 x 163 um, which is fixed at RTL freeze from measured
-areas. The findings of the protocol models are not yet entered in the
-Specification. The throughput of the unit has not been measured, and it cannot
-reach its goal of about 0.7 cycles a triangle, because the AXI4 write data
-channel bounds it at 1.33 (Specification, section 7).
+===================  ===================================  ====================================
+View                 Slice, base revision                 Top, base revision
+===================  ===================================  ====================================
+GDS                  built, run 6                         not yet, top not routed
+LEF                  built, run 6                         not yet
+Liberty              built at SS, TT and FF, run 6        not yet
+Netlist              built, run 6                         not yet
+SPEF                 built, run 6                         not yet
+SDC                  written for both modes               written for both modes
+ECO scripts          not yet                              not yet
+===================  ===================================  ====================================
+
+No view of the next stepping exists yet.
+
+9 Status
+========
+
+The slice has been routed to GDS and its views built (run 6), and every check
+of its layout passes. The top has been placed on stand-in views of the placed
+slice (commit 8041806), and its routing is in progress. Its die will be
+derived again on the routed slice views (Specification, section 9.1). The
+measured figures of both levels, with their runs, are listed in the
+Specification, section 13.
+
+The unit misses its throughput goal of about 0.7 cycles a triangle. The AXI4
+write data channel carries a record write per arrival and bounds the unit at
+1.33 (Specification, section 7), so the goal cannot be met by this design,
+and the miss is open.

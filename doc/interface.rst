@@ -125,8 +125,8 @@ are ``s_axil_awaddr[15:0]``, ``s_axil_awvalid``, ``s_axil_awready``,
 ``s_axil_wready``, ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``,
 ``s_axil_araddr[15:0]``, ``s_axil_arvalid``, ``s_axil_arready``,
 ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid`` and
-``s_axil_rready``. A write with any ``s_axil_wstrb`` bit low is answered with
-SLVERR and has no effect.
+``s_axil_rready``. The slave takes the AW and W of a write in either order or
+together.
 
 ``scan_en`` is 0 in functional use. The scan chains are inserted in the
 layout, so in the RTL ``scan_out`` is constant 0 and ``scan_in`` drives
@@ -138,9 +138,9 @@ nothing.
 4.1 Register map
 ----------------
 
-The registers are listed in the following table. Offsets are byte addresses;
-bits not named read as 0. An access to an offset not listed is answered with
-SLVERR, and a write there has no effect.
+The registers are listed in the following table. Offsets are byte addresses,
+and bits not named read as 0. An access that the table does not allow is
+answered with SLVERR (section 4.4).
 
 ========  =================  ====  ==========================================
 Offset    Name               Type  Fields
@@ -168,10 +168,13 @@ and used as written, so software must align both bases.
 
 A ``TOPO`` word holds [10:0] parent ID, [12:11] slot in the parent, [13] root
 flag and [16:14] child count. A write of ``TOPO`` stores that topology in the
-node's meta word with the empty pass tag and an arrival count of zero. A
-``TOPO`` write whose node ID is invalid (slice code 6 or 7) is answered with
-SLVERR and has no effect. Reads of the ``TOPO`` window are answered with
-SLVERR.
+node's meta word with the empty pass tag and an arrival count of zero.
+
+A child count of 1 to 4 is supported. A count of 5 to 7 is stored as written
+and answered with OKAY. Such a node accepts that many arrivals and completes
+on the last, but a triangle takes the slot of its arrival count modulo 4 and
+a child node the slot of its own topology, so its record contents are
+undefined. Software must not write a child count above 4.
 
 4.2 Write rules
 ---------------
@@ -188,26 +191,65 @@ START   Ignored unless the unit is idle. Otherwise clears DONE, ERROR
         and ERR_CODE, advances the pass tag, clears the vertex cache and
         sets BUSY. If the tag would wrap, the tag sweep (section 7.3)
         runs first, with SWEEP set.
-STOP    Ignored unless BUSY and not yet DISCARD. Ends the pass with
+STOP    Acts during a pass or a tag sweep, and is ignored while idle, in
+        DISCARD and in the drain after ACK. Ends the pass or sweep with
         ERR_CODE 7, as an error does (section 8).
-ACK     Clears DONE. In the DISCARD state it ends the discard (section
-        8). Ignored otherwise.
+ACK     Clears DONE. In the DISCARD state it starts the drain (section
+        8).
 ======  ================================================================
 
 START, STOP and ACK in one write act in that order.
 
+A STOP during a tag sweep sets ERROR with ERR_CODE 7 and enters DISCARD, and
+the sweep runs on. After ACK the unit drains, waits for the sweep to end, and
+then clears BUSY. A STOP during the sweep at the tag wrap also cancels the
+pass that START asked for, so the pass tag stays at 4095, and the next START
+runs the sweep again.
+
 4.3 Access timing
 -----------------
 
-The register block accepts at most one write every two ``lite_clk`` cycles:
-after a write is accepted, ``s_axil_awready`` and ``s_axil_wready`` stay low
-for at least one ``lite_clk`` cycle. Every accepted write takes effect exactly
-once, in the order accepted, including writes issued at the full rate. A
-write's response is given only after it has taken effect, so a read accepted
-after a write's response sees that write. ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` are low while either reset is
-asserted and during either reset's synchronised release. Accesses are taken
-during the tag sweep.
+The register block accepts at most one write every two ``lite_clk`` cycles.
+After a write is accepted, ``s_axil_awready`` and ``s_axil_wready`` are low
+for one ``lite_clk`` cycle, and longer while the previous write response
+waits for ``s_axil_bready`` or a read is served first. A waiting read and a
+waiting write are served in turn. The response timing of an access that finds
+no other in progress is listed in the following table.
+
+======  ==================================================================
+Access  Response
+======  ==================================================================
+Write   ``s_axil_bvalid`` rises 2 ``lite_clk`` cycles after the later of
+        the AW and W handshakes
+Read    ``s_axil_rvalid`` rises 2 ``lite_clk`` cycles after the AR
+        handshake
+======  ==================================================================
+
+Every accepted write takes effect exactly once, in the order accepted,
+including writes issued at the full rate. A write's response is given only
+after the core side has taken it, so a read accepted after a write's
+response sees that write. ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low while either reset is asserted and during either
+reset's synchronised release. Accesses are taken during the tag sweep.
+
+4.4 Error responses
+-------------------
+
+The accesses answered with SLVERR are listed in the following table. An
+access answered with SLVERR has no effect, and a read answered with SLVERR
+returns data 0.
+
+=================================================================  ==============
+Access                                                             Section
+=================================================================  ==============
+Offset not in the register map, or not a multiple of 4             4.1
+Write to ``STATUS``, ``PASS_TAG``, ``ERR_NODE`` or ``ROOT_*``      4.1
+Read of ``CTRL`` or of the ``TOPO`` window                         4.1
+Write with any ``s_axil_wstrb`` bit low                            3
+``TOPO`` write whose node ID has slice code 6 or 7                 4.1
+``TOPO``, ``VBASE_*`` or ``RBASE_*`` write while BUSY              4.2
+Access caught by a core reset while crossing to the core side      9.1
+=================================================================  ==============
 
 5 Leaf-work stream
 ==================
@@ -215,14 +257,17 @@ during the tag sweep.
 A beat is taken in a ``clk`` cycle with ``leaf_valid`` and ``leaf_ready`` both
 high. ``leaf_data`` holds one triangle: [31:0] vertex index 0, [63:32] vertex
 index 1, [95:64] vertex index 2, and [127:96] leaf node ID. ``leaf_ready`` is
-low while the unit is idle, in reset or sweeping. While a pass runs it is high
-when the slice that owns the leaf has room. In the DISCARD state it is high,
-and beats are taken and dropped.
+low while the unit is idle, in reset or sweeping. It is driven from a
+register and does not depend on ``leaf_valid`` or ``leaf_data`` in the same
+cycle. While a pass runs it is high while the unit's input has room for a
+beat, whichever slice owns the leaf. A beat whose slice is full is taken and
+waits at the input, and ``leaf_ready`` falls once the input holds two beats.
+In the DISCARD state ``leaf_ready`` is high, and beats are taken and dropped.
 
 The leaf's children are its triangles, in stream order. A triangle that
 reaches its leaf takes the record slot given by the leaf's arrival count
 before the increment, so the i-th triangle of a leaf in the stream takes slot
-i. A leaf has one to four triangles and a node one to four child nodes; a node
+i. A leaf has one to four triangles and a node one to four child nodes. A node
 with both kinds of children is not supported, and its record contents are
 then undefined.
 
@@ -243,8 +288,8 @@ the same index bits [31:8]. Each lookup that misses issues its own read, even
 when a read of the same vertex is outstanding. A read's data is written into
 the cache line and used by the triangle that asked for it. The valid bits of
 all lines are cleared at START. Within a pass a vertex's position is the one
-in memory at the time of its read; software must not change the vertex buffer
-during a pass. The order of reads is free, and read responses may return in
+in memory at the time of its read, and software must not change the vertex
+buffer during a pass. The order of reads is free, and read responses may return in
 any order and interleaved, because every outstanding read has its own ID.
 
 6.2 Node records
@@ -267,7 +312,8 @@ Bits        Content
 
 Writes to one record are issued in arrival order, and writes to different
 records in any order. The unit issues every write of a pass before the
-pass's ``irq_done``.
+pass's ``irq_done``. The W beat of a write may be given up to one cycle before
+its AW, as AXI4 allows, so the L1 must accept W ahead of AW.
 
 7 Passes
 ========
@@ -297,21 +343,22 @@ tag is taken as having an empty union and an arrival count of 0.
 -------------
 
 The sweep reads every node's meta word and writes it back with the empty tag,
-keeping the topology. It takes 512 ``clk`` cycles in each slice, all slices
-together, and runs after every core reset and at the START that would advance
-the tag from 4095. BUSY and SWEEP are set during it.
+keeping the topology. All slices sweep together, after every core reset and
+at the START that would advance the tag from 4095. BUSY and SWEEP are set
+during it, for about 520 ``clk`` cycles after ``rst_n`` rises, or about 516
+after the START.
 
 7.4 Done interrupt
 ------------------
 
 ``irq_done`` is high while DONE or ERROR is set. DONE is cleared by START or
-ACK, and ERROR by START.
+ACK, and ERROR by START. A pass that ended with an error leaves DONE at 0.
 
 8 Errors
 ========
 
 The error codes are listed in the following table. The first error of a pass
-sets ERROR, ERR_CODE and ERR_NODE; later errors of the same pass are not
+sets ERROR, ERR_CODE and ERR_NODE, and later errors of the same pass are not
 recorded.
 
 ====  ==============================================  ===========================
@@ -329,7 +376,13 @@ Code  Cause                                           ERR_NODE
 An arrival that causes error 1 or 2 changes nothing in the node and writes no
 record. A triangle with error 3 is dropped. A completion with error 4 is
 dropped. A read with error 5 still delivers its data. A write with error 6 is
-counted as answered.
+counted as answered. Errors are taken only while BUSY.
+
+Errors reported in the same cycle are taken in a fixed order, and only the
+first is recorded: code 3, code 4 found at the hub, code 5, code 6, and then
+the errors that the slices report (codes 1, 2 and 4), slice 0 first. ``ROOT_*``
+takes the box of every root completion, including one that arrives after an
+error.
 
 After an error the unit enters the DISCARD state (``STATUS.DISCARD``).
 ``leaf_ready`` is then high and every beat is taken and dropped, so that the
@@ -352,10 +405,17 @@ root box, and then runs the tag sweep. The topology in the node memories is
 kept. While ``rst_n`` is low and during its two-cycle synchronised release,
 ``m_axi_rready``, ``m_axi_bready``, ``m_axi_arvalid``, ``m_axi_awvalid`` and
 ``m_axi_wvalid`` are low. ``leaf_ready`` stays low until the sweep has ended
-and a pass is started. The L1 side
-of the AXI4 port must be reset with ``rst_n``, because AXI4 requires both ends
-of a link to be reset together. Software stops the traversal stream, writes
-STOP and ACK, and waits for BUSY to clear before a core reset of its own.
+and a pass is started. The L1 side of the AXI4 port must be reset with
+``rst_n``, because AXI4 requires both ends of a link to be reset together.
+Software stops the traversal stream, writes STOP and ACK, and waits for BUSY
+to clear before a core reset of its own.
+
+An AXI4-Lite access that has been accepted but not yet passed to the core
+side when ``rst_n`` falls is held, and runs once the core reset has ended. An
+access caught while crossing to the core side is answered with SLVERR and has
+no effect. A ``TOPO`` write reaches its node memory 5 ``clk`` cycles after
+``s_axil_bvalid`` rises, and a core reset asserted before then may lose it,
+so software writes that ``TOPO`` word again.
 
 9.2 Register reset
 ------------------
@@ -404,7 +464,7 @@ Port                   Dir    Width  Function
 ``meta_data``          in     17     TOPO word bits [16:0]
 ``cfg_pass_tag``       in     12     current pass tag
 ``cfg_start``          in     1      pass start (pulse): clear the cache valid bits
-``cfg_sweep``          in     1      run the tag sweep (pulse)
+``cfg_sweep``          in     1      run the tag sweep again (pulse)
 ``stat_idle``          out    1      no work, queue entry or pending completion
 ``stat_ready``         out    1      out of reset and not sweeping
 ``stat_error_valid``   out    1      an error (pulse)
@@ -440,7 +500,7 @@ completion credits (both 2).
 
 An inbound arrival holds [7:0] the parent's entry, [9:8] the slot, [20:10] the
 child node ID, and [212:21] the child's union. The hub sends one only when it
-holds an inbound credit for the slice; after reset it holds ``IN_CREDITS``
+holds an inbound credit for the slice, and after reset it holds ``IN_CREDITS``
 (4).
 
 A completion that cannot be sent for lack of a completion credit sets the
@@ -452,5 +512,10 @@ Inbound arrivals take priority over triangles at the node update unit.
 A miss request is taken when ``miss_valid`` and ``miss_ready`` are both high.
 A fill is given once for each request taken, with its tag.
 
-``leaf_valid`` is given only while the top holds a leaf credit for the slice;
-after reset it holds ``LEAF_CREDITS`` (4).
+``leaf_valid`` is given only while the top holds a leaf credit for the slice.
+After reset it holds ``LEAF_CREDITS`` (4).
+
+The slice sweeps by itself after reset, with ``stat_ready`` low from the
+reset on, and again on each ``cfg_sweep``. ``meta_valid`` is given only while
+the slice is idle and ready, and never in two consecutive cycles. The top
+gives at most one every 4 cycles.

@@ -217,10 +217,9 @@ arrival register.
 
 The model leaves out the hub, the credits and the outbound link register,
 which are replaced by free draining of both queues. It also leaves out the tag
-sweep, topology writes, the invalidation of the last computed entry at pass
-start, errors, more than one pass, the ordered compare, the completion latency
-budget and the gather and reducer, which are replaced by a source that offers
-triangles in stream order.
+sweep, topology writes, errors, more than one pass, the ordered compare, the
+completion latency budget and the gather and reducer, which are replaced by a
+source that offers triangles in stream order.
 
 4 Results
 =========
@@ -269,49 +268,69 @@ The plan does not say when a pending bit clears, so the model now clears it on
 the edge that loads the replay into the arrival register and sets it again if
 the completion queue is full when the replay reaches e3. Blocking a replay of
 a node that is already in the pipeline would also remove the fault. The RTL
-must choose one of the two. The bench case ``pending_replay_once`` covers it:
-in a slice bench, completion credits are withheld until a leaf completes with
-the completion queue full, then returned one at a time, and every completion
-must leave the slice exactly once.
+takes the first rule (Specification, section 4.6). The slice bench's
+``pending`` run covers it (section 5.3).
 
 5.2 Decisions
 -------------
 
 The models rest on the decisions in the following table, which the plan
-leaves open. The specification and the RTL must take the same ones or show
-them equivalent.
+leaves open, and the table gives what the RTL does for each. Where the RTL
+differs, its choice has not been run through the models, and only the
+benches and the RTL's own assertions cover it.
 
-==  ==========================================================================
-#   Decision
-==  ==========================================================================
-1   A pending bit clears when its replay enters the arrival register and is
-    set again when the completion queue is full at e3 (section 5.1).
-2   The arrival register serves an inbound arrival, then a replay, then a
-    triangle. A replay enters only when the completion queue has room, and
-    an arrival only when its record write has room.
-3   Arrivals enter on even edges of a free-running parity, not merely two
-    cycles apart, so that no read meets a write after an odd gap (seeded
-    fault 4 in section 5.3).
-4   Record-write room is reserved when an arrival enters and released when
-    its write is queued. A write queued at e3 is still counted at the next
-    arrival slot, so the slice record-write queue needs three entries for one
-    arrival every two cycles. With two, no more than two arrivals enter in
-    consecutive slots (seeded fault 8 in section 5.3).
-5   Room in the completion queue is judged on the registered count, so a
-    completion leaving on the same edge makes no room for the merge.
-6   A replay may load the result register or leave it. Both passed the
-    pipeline model.
-==  ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 48 48
+
+   * - #
+     - Decision in the models
+     - RTL
+   * - 1
+     - A pending bit clears when its replay enters the arrival register and
+       is set again when the completion queue is full at e3 (section 5.1).
+     - The same.
+   * - 2
+     - The arrival register serves an inbound arrival, then a replay, then a
+       triangle. A replay enters only when the completion queue has room,
+       and an arrival only when its record write has room.
+     - Differs in order. A replay is served ahead of an inbound arrival
+       (after topology writes and sweep steps). The room conditions are the
+       same.
+   * - 3
+     - Arrivals enter on even edges of a free-running parity, not merely two
+       cycles apart, so that no read meets a write after an odd gap (seeded
+       fault 4 in section 5.3).
+     - Differs. There is no parity. An operation waits while the previous
+       cycle loaded one or the merge stage writes in the next cycle, and an
+       assertion checks that no read meets a write.
+   * - 4
+     - Record-write room is reserved when an arrival enters and released
+       when its write is queued, so the record-write queue needs three
+       entries for one arrival every two cycles (seeded fault 8).
+     - The same reservation, counted for arrivals in the read and merge
+       stages, with a record-write queue of four entries.
+   * - 5
+     - Room in the completion queue is judged on the registered count, so a
+       completion leaving on the same edge makes no room for the merge.
+     - Differs at the result register, where a completion leaving in the
+       same cycle makes room. A replay still enters only on the registered
+       count.
+   * - 6
+     - A replay may load the result register or leave it. Both passed the
+       pipeline model.
+     - A replay loads the result register. The bypass ignores it, because
+       it writes nothing.
 
 5.3 Seeded faults
 -----------------
 
 Each model was also run on copies with one fault put in, to show that its
-checks fail on a bad design. Each fault and its counterexample became the
-bench case listed with it in the following table.
+checks fail on a bad design. Each fault and its counterexample named a bench
+case, listed with it in the following table.
 
 ==  ==========================================  =================================  ==========================
-#   Fault                                       Check that failed                  Bench case
+#   Fault                                       Check that failed                  Bench case named
 ==  ==========================================  =================================  ==========================
 1   bypass forwards the box only (first plan,   merged box differs from            ``same_node_back_to_back``
     Design Review DR-02)                        arrivals taken
@@ -336,39 +355,69 @@ bench case listed with it in the following table.
 
 Faults 1 to 8 were put in the pipeline model and faults 9 to 13 in the
 message model. Fault 8 is a loss of rate, not of data, and is caught by a
-cover property. The bench cases are described in the following table.
+cover property. No bench case carries these names. The cases that cover each
+now are listed in the following table, by bench run (``+test=NAME`` of the top
+bench ``bvh_refit_tb`` or of the slice bench ``refit_slice_tb``) and the case
+name that the bench prints.
 
-==============================  ================================================
-Bench case                      Stimulus and check
-==============================  ================================================
-``same_node_back_to_back``      triangles of one leaf in consecutive arrival
-                                slots (two and three in a row), and two
-                                completions for one parent in one cycle, with
-                                the leaf's slots and the parent's box checked
-``stale_tag_entries``           a second pass over the same topology, so every
-                                entry holds the previous pass's tag and a full
-                                count, with no early completion
-``arrival_odd_gap``             arrivals one, three and five cycles after an
-                                empty arrival slot, with every box checked
-``record_room_in_flight``       record-write credits withheld while two
-                                arrivals are in the pipeline, with no record
-                                write lost
-``record_room_full_rate``       crossbar arrivals and triangles offered every
-                                cycle with record-write credits returned at
-                                once, with an arrival taken every second cycle
-``pending_replay_once``         completion credits withheld until a leaf
-                                completes with the completion queue full, then
-                                returned one at a time, with every completion
-                                leaving the slice exactly once
-``pending_drain_awready_low``   alternating parents across two slices with
-                                AWREADY held low, with the pass reaching
-                                ``irq_done``
-``done_after_last_write``       a slowed write channel, with memory checked
-                                at ``irq_done``
-``credit_balance_at_idle``      every slice and hub credit counter back at its
-                                reset value at each idle, after passes that
-                                fill the completion rooms
-``completion_cross_slices``     completions from slice 0 to slice 5, from
-                                slice 5 to slice 0 and within one slice in one
-                                pass
-==============================  ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Case named
+     - Covered now by
+     - Extent
+   * - ``same_node_back_to_back``
+     - Slice bench ``forwarding``, case ``back_to_back_arrivals``. Top bench
+       ``passes``, case ``DR-02 sibling_completions``.
+     - Covered. Four triangles of one leaf back to back, one-triangle leaves
+       completing into one parent in consecutive cycles, and four children
+       from other slices sent to one parent back to back.
+   * - ``stale_tag_entries``
+     - Top bench ``passes``, case ``DR-01 two_passes_moved_vertices``. Slice
+       bench ``sweep``, case ``sweep_keeps_topology``.
+     - Covered. Passes follow each other over one topology without a reload,
+       so every entry holds the previous pass's tag and a full count.
+   * - ``arrival_odd_gap``
+     - Slice bench ``forwarding``, case ``arrivals_among_triangles``, and the
+       node update's assertion that no read meets a write, in every run.
+     - Partly covered. Crossbar arrivals come with random gaps among
+       triangles, but no case places arrivals at chosen odd gaps. The RTL
+       has no parity rule (section 5.2).
+   * - ``record_room_in_flight``
+     - Slice bench ``pending``, case ``record_credit_withheld``.
+     - Covered. Record-write credits are withheld with arrivals in flight,
+       then returned with random delays, and every record write is checked
+       against the reference model.
+   * - ``record_room_full_rate``
+     - None.
+     - Not yet covered. No case offers an arrival every cycle with record
+       credits returned at once and checks that one is taken every second
+       cycle.
+   * - ``pending_replay_once``
+     - Slice bench ``pending``, cases
+       ``pending_completions_credit_withheld``,
+       ``pending_completions_many_entries_0`` and ``_1`` and
+       ``pending_completions_slow_credits``.
+     - Covered. Completion credits are withheld while leaves complete, no
+       more than two completions may leave on two credits, and every
+       completion is checked to leave exactly once.
+   * - ``pending_drain_awready_low``
+     - Top bench ``writes``, case ``DR-08 alternating_parents_awready_low``.
+     - Covered. Alternating parents across two slices with AWREADY held low,
+       then WREADY held low, and the pass reaching ``irq_done``.
+   * - ``done_after_last_write``
+     - Top bench ``writes``, case ``DR-04 slow_write_channel``.
+     - Covered. A slowed write channel, with memory checked at
+       ``irq_done``.
+   * - ``credit_balance_at_idle``
+     - Every slice bench case, and the assertions on the hub's credit
+       buffers and counters in every top bench run.
+     - Partly covered. The slice bench checks at the end of each pass that
+       the leaf and inbound credits are back and that no message leaves
+       without a credit. At the hub, an overflow or a count out of range
+       fires an assertion, but no case reads the hub's counters at idle.
+   * - ``completion_cross_slices``
+     - Completion latency test (``limit=6``).
+     - Covered. A completion from every slice to every slice, the same one
+       included, 36 pairs.

@@ -37,6 +37,10 @@ Topology and configuration  register block       slices and hub              cor
 Idle and error status       slices and hub       register block              core-side pipeline
 ==========================  ===================  ==========================  ============================
 
+Every measured figure in this document names the run that made it. Layout
+runs are numbered as in the run table (BVH Refit Unit: Runs), and bench runs
+are named by their test and the commit they ran at.
+
 2 Levels and units
 ==================
 
@@ -61,13 +65,36 @@ share a cycle.
 Macro                Wrapper           Count  Use
 ===================  ================  =====  ===============================================
 ``fakeram_256x128``  ``sram_256x128``  1      vertex cache line (x, y, z and tag)
-``fakeram_256x64``   ``sram_256x64``   3      partial union, minimum and maximum of one axis
+``fakeram_256x64``   ``sram_256x64``   3      partial union, maximum and minimum of one axis
 ``fakeram7_256x32``  ``sram_256x32``   1      node meta word
 ===================  ================  =====  ===============================================
 
-The planned size is 24,000 cells a slice and 16,000 cells for the top's own
-logic, band repeaters, port buffers and hold buffers included. These are
-estimates until the first synthesis.
+The cell counts of both levels are listed in the following table against
+the plan.
+
+=============================  ===============  ===============================  =================================
+Level                          Plan             Synthesis                        Layout
+=============================  ===============  ===============================  =================================
+``refit_slice``                24,000           23,808 (run 2)                   30,674 after routing (run 6)
+``bvh_refit``, own cells       16,000, with     22,934 (commit 1c6aa1c),         38,550 placed (commit 8041806,
+                               repeaters        24,331 (commit 8041806)          stand-in slice views)
+=============================  ===============  ===============================  =================================
+
+The slice lands 192 cells under its plan with ``MISS_QUEUE_DEPTH`` at 17
+(section 4.2). The routed count adds the scan swap, the clock tree, hold
+cells and repair buffers.
+
+The top's plan of 16,000 cells did not count the hub buffers that the
+credits need. Two credits of each class for each slice take 24 buffer
+entries of about 225 bits, about 5,400 flip-flops and 8,344 cells, and the
+crossbar takes about 6,900 cells more. The timing changes of section 5 added
+1,397 cells. The planned size of the top's own logic is therefore corrected
+to the 24,331 cells of synthesis, of which 9,675 are registers. No cell was
+added to reach this figure and no function was cut to approach the old one.
+The placed top adds about 13,400 band repeaters, which hold the 110 ps
+transition on about 1.3 m of band wire, and about 800 port buffers. At
+synthesis the unit holds 6 x 23,808 + 24,331 = 167,179 cells, against about
+160,000 in the requirements.
 
 3 Clocks, resets and modes
 ==========================
@@ -105,26 +132,42 @@ with ``scan_en`` on the test enable.
 3.2 Reset structure
 -------------------
 
-Each level and clock domain has its own ``reset_sync``, which asserts
-asynchronously and releases after two edges of its clock. The top and each
-slice have one for the core domain, and the AXI4-Lite side has two. There,
-the copy of ``lite_rst_n`` resets the handshake, and the copy of ``rst_n``
-holds the ready outputs low and answers a transfer accepted before the core
-reset with SLVERR (read data 0). The AXI4-Lite master is not reset
-with ``rst_n`` and must still get its response. Whether a ``TOPO`` write in
-flight at that moment took effect is undefined.
+Every synchroniser is a ``reset_sync``, which asserts asynchronously and
+releases after two edges of its clock. Each slice has one for its core
+domain. The synchronisers of the top are listed in the following table.
+
+=====================  ============  ==============  ==================================================
+Synchroniser           Clock         Input           Resets or gates
+=====================  ============  ==============  ==================================================
+``u_core_reset``       ``clk``       ``rst_n``       register block core side, control and status
+                                                     stages, and the hub through one more register
+``u_port_reset``       ``clk``       ``rst_n``       AXI4 valids and readies, ``leaf_ready``
+``u_lite_reset``       ``lite_clk``  ``lite_rst_n``  AXI4-Lite handshake
+``u_lite_core_reset``  ``lite_clk``  ``rst_n``       AXI4-Lite readies, and new requests to the core
+                                                     side until it is out of reset
+=====================  ============  ==============  ==================================================
+
+The hub takes the core reset from a register of its own, one cycle after
+the register block, so that its reset tree starts among its flip-flops.
+``u_port_reset`` has few loads and gates the handshake outputs, which must be
+low during a reset, so they fall with the reset pin rather than at the next
+edge. It may release a cycle apart from ``u_core_reset`` while the gated
+registers still hold their reset values. The control stage in front of each
+slice has no reset, so that the core reset need not run along the whole
+strip. It takes the cleared hub stage within 2 cycles, well inside the
+8-cycle minimum of ``rst_n``.
 
 Control flip-flops reset synchronously, and datapath flip-flops have no reset,
 because the scan flip-flops of the PDK have no asynchronous reset. Every valid
 bit of a pipeline, queue or link is a control flip-flop, and a reset therefore
-empties them all. The handshake outputs that must be low during a reset
-(``leaf_ready``, the AXI4 valids and readies, the AXI4-Lite readies) are gated
-by their synchroniser output and fall with the reset pin rather than at the
-next edge. The AXI4-Lite side has no clock gate. The releases in the top and
-in a slice may differ by a cycle, which is harmless to the credit counters
-because no message or credit moves until the tag sweep has ended. The sweep
-reads and writes back the 256 meta words of a slice on one port, hence its 512
-cycles.
+empties them all. The AXI4-Lite side has no clock gate. The releases in the
+top and in a slice may differ by a cycle, which is harmless to the credit
+counters because no message or credit moves until the tag sweep has ended.
+
+An AXI4-Lite access that is held on the ``lite_clk`` side when a core reset
+begins waits for the core side, and one caught while crossing is answered
+with SLVERR. The rules are given in section 9.1 of the Interface
+Specification.
 
 3.3 Minimum reset lengths
 -------------------------
@@ -132,28 +175,29 @@ cycles.
 The core reset must reach every synchroniser, open any clock gate in front of
 control flip-flops, and clear those flip-flops. An edge that follows the
 asynchronous assertion too closely may not clear a flip-flop, so the second
-edge is counted. The steps are listed in the following table, in
-``clk`` cycles.
+edge is counted. The steps are listed in the following table, in ``clk``
+cycles.
 
 ====  ================================================================  ======
 Step  Action                                                            Cycles
 ====  ================================================================  ======
-1     assertion reaches every core synchroniser and the AXI4-Lite         1
-      copy along the strip (bounded by set_max_delay at 500 ps)
+1     assertion reaches every synchroniser (bounded by set_max_delay      1
+      at 1,000 ps in the top and 500 ps in a slice)
 2     a clock gate in front of control flip-flops takes its forced        1
       enable
 3     core control flip-flops cleared, second edge counted                2
-4     AXI4-Lite copy seen, second ``lite_clk`` edge counted, after        4
-      step 1 and beside steps 2 and 3
-Need  the longer of 1 + 1 + 2 and 1 + 4                                   5
+4     hub reset register and the slice control stages take the            1
+      cleared value
+5     AXI4-Lite copy seen, second ``lite_clk`` edge counted, after        4
+      step 1 and beside steps 2 to 4
+Need  the longer of 1 + 1 + 2 + 1 and 1 + 4                               5
 ====  ================================================================  ======
 
 The minimum of section 9.1 of the Interface Specification leaves 3 cycles of
 margin over this. The register reset is counted the same way in ``lite_clk``
 cycles. One cycle takes it to the AXI4-Lite side at the west end and two more
 to the clearing edge, so 3 are needed, one fewer than the minimum of section
-9.2. What a reset of one domain alone does is given in section 9 of the
-Interface Specification.
+9.2.
 
 4 Slice micro-architecture
 ==========================
@@ -172,7 +216,7 @@ is index bits [31:8] with zeros above. The 256 valid bits are flip-flops
 beside the macro and are cleared in one cycle by ``cfg_start``, which the top
 gives only while the slice is idle. A hit writes the vertex into its entry. A
 miss sends a request with the index and the tag {entry, vertex} through a
-short request FIFO to ``miss_valid``. A fill cannot be held off. It is
+four-entry request queue to ``miss_valid``. A fill cannot be held off. It is
 registered on arrival and written into the cache line and its entry in the
 next cycle, where it takes the port ahead of any lookup. A missing vertex
 keeps its index in its entry until the fill. Lookups of later triangles go on
@@ -187,30 +231,53 @@ Because entries leave in order, a triangle behind a miss keeps its entry until
 that miss returns, hit or not. At 85% hits, 1 - 0.85^3 = 39% of triangles
 miss at least once, so an outstanding miss is almost always present and the
 queue must cover the whole miss time. The miss time of an entry is built up
-in the following table. The figures other than the memory latency are
-estimates.
+in the following table from the registers of the RTL and the memory latency
+of the workload model.
 
 =================================================  ======
 Step                                               Cycles
 =================================================  ======
 Lookup to miss known (address, SRAM read, tag)        2
-Slice request register to hub input register          1
-Read master arbitration to AR register                1
+Slice request register to hub miss register           1
+Registered grant, request register, AR register       2
 Memory latency of the workload model                 40
 R beat to fill bus register                           1
 Fill bus to slice fill register                       1
 Entry written and ready to leave                      1
-Total                                                47
+Total                                                48
 =================================================  ======
 
-A slice with ``MISS_QUEUE_DEPTH`` = D entries starts at most D triangles in 47
-cycles, so its rate is at best the larger of 3.45 and 47 / D cycles a
-triangle. Reaching the cache-port bound of 3.45 needs 47 / 3.45 = 13.6, so 14
-entries, where the memory latency alone would suggest 40 / 3.45 = 11.6. The
-goal of 4 cycles a triangle needs 12. The default of 16 leaves 2 entries for
-arbitration among the six slices at the read master. The accepted range is 8
-to 24, but a depth below 14 gives up throughput (5.9 cycles a triangle at 8).
-Synthesis sizing therefore keeps the depth at 14 or more.
+A slice with ``MISS_QUEUE_DEPTH`` = D entries starts at most D triangles in 48
+cycles, so its rate is at best the larger of 3.45 and 48 / D cycles a
+triangle. The cache-port bound of 3.45 then needs 48 / 3.45 = 13.9, so 14
+entries. The plan's figure of about 14 entries proved optimistic. The gather
+unit bench recorded with run 2 measured the rates in the following table, at
+85% hits and 40-cycle reads.
+
+=====  ==================
+Depth  Cycles a triangle
+=====  ==================
+8      5.62
+12     4.03
+14     3.58
+16     3.46
+=====  ==================
+
+The queue needs 16 entries or more to meet the 3.45-cycle port bound, two
+more than the budget gives. Synthesis of the slice at the depths around it
+gave the cell counts in the following table (run 2).
+
+=====  ======  ==============
+Depth  Cells   Against 24,000
+=====  ======  ==============
+16     23,634  -366
+17     23,808  -192
+18     24,570  +570
+=====  ======  ==============
+
+``MISS_QUEUE_DEPTH`` is 17, the depth nearest the slice's 24,000 cells and
+one more than the port bound needs. The slice bench measures 3.422 cycles a
+triangle at this depth (section 7).
 
 4.3 Leaf reducer
 ----------------
@@ -224,21 +291,26 @@ index 0 as the child reference.
 ------------------------
 
 The node update unit performs a read-modify-write of the union and meta word
-of a node for every arrival. Its stages are listed in the following table.
-Arrivals enter at least two cycles apart, so that reads fall on one cycle
-parity and writes on the other.
+of a node for every operation. Its stages are listed in the following table.
 
 =====  ===========  ==========================================================
 Edge   Register     Action
 =====  ===========  ==========================================================
-e0     arrival      choose the arrival, crossbar arrivals ahead of triangles
-e1                  the four macros take the read
-e2     read data    stored union (6 x 32 bits) and meta word, with the arrival
-e3     result       bypass, merge, count, completion and error decision
+e0     arrival      take an operation (section 4.6 gives the order)
+e1                  the four macros take the read, and the arrival's box is
+                    compared with the result register
+e2     merge        stored union and meta word, the arrival, and the
+                    registered bypass match and compare outcomes
+e3     result       merge, count, completion and error decision
 e4                  the four macros take the write of the new entry
 =====  ===========  ==========================================================
 
-The meta word is laid out as follows.
+An operation enters the arrival register unless the previous cycle loaded
+one or the merge stage will write in the next cycle. Operations are
+therefore at least two cycles apart and a read never meets a write, without
+a fixed parity of read and write cycles. An assertion in the RTL checks that
+no read and write meet. Each union memory holds {max, min} of one axis. The
+meta word is laid out as follows.
 
 =======  =====  ========================
 Bits     Width  Field
@@ -251,60 +323,38 @@ Bits     Width  Field
 [31:20]  12     pass tag
 =======  =====  ========================
 
-Pending replays and sweep steps share the arrival slot. A stored pass tag
-that differs from ``cfg_pass_tag`` reads as an empty union and a count of
-zero. Errors 1, 2 and 4 act as section 8 of the Interface Specification
-gives. Each accepted arrival gives one record write, whose slot for a
-triangle is the arrival count before the increment.
+A stored pass tag that differs from ``cfg_pass_tag`` reads as an empty union
+and a count of zero. Errors 1, 2 and 4 act as section 8 of the Interface
+Specification gives. Each accepted arrival gives one record write, whose slot
+for a triangle is the arrival count before the increment, taken modulo 4. A
+child count of 5 to 7 is therefore accepted and counted, and its node
+completes on that many arrivals, but its later arrivals write slots already
+written (Interface Specification, section 4.1).
 
-An arrival two cycles behind another for the same node reads before the
-earlier write lands. The result register therefore keeps the whole last entry
-(union, arrival count and pass tag) until the next result replaces it, and an
-arrival for the same node takes its entry from there instead of the read
-data. It is invalidated at ``cfg_start``, during the sweep and on topology
-writes. The node match is computed one stage early and registered with the
-read data, and the bypass select comes from a flip-flop.
-
-The loop from the result register through the bypass, the 32-bit ordered
-compare and the select back to the result register is the hardest path of the
-slice. To shorten it, two compares run side by side, the child box against
-the stored union and against the result register, and the bypass chooses
-between their outcomes after the compare rather than between the unions in
-front of it. The ordered compare is a magnitude compare of bits [30:0] with
-the two sign bits joined at its end, which gives the order of the ordered key
-without a transform in front. The budget of the loop at SS is given in the
-following table, estimated from the Liberty tables of the PDK at about 30 ps
-a gate level.
-
-=====================================================  ======  ======
-Element                                                Levels  ps
-=====================================================  ======  ======
-Result register, clock to output                                110
-31-bit magnitude compare                                 6      200
-Sign join of the ordered compare                         1       30
-Bypass choice between the two outcomes                   1       35
-Select fan-out to 32 bits                                1       35
-Select mux and empty-union override                      2       60
-Setup                                                           30
-Uncertainty                                                     30
-On-chip variation, 5% of the path                               25
-Total                                                   11      555
-=====================================================  ======  ======
-
-This leaves about 445 ps. The tag compare, the count and the completion
-decision run beside it and are shorter.
+An operation two cycles behind another for the same node reads before the
+earlier write lands. The match against the result register is taken in the
+read cycle, while that register's write is still pending, and the compares of
+the arrival's box against the result register are made in the same cycle.
+Both are registered with the read data, so only selects remain in the loop
+from the result register back to itself, about 225 ps at SS. The result
+register is used only while its own write is pending, so it needs no
+invalidation at ``cfg_start``, during the sweep or on topology writes. The
+ordered compare is a magnitude compare of bits [30:0] in byte groups, with the
+two sign bits joined at its end, which gives the order of the ordered key
+without a transform in front.
 
 4.5 Outbound and inbound links
 ------------------------------
 
-The outbound link has a record-write queue, a completion queue and the link
-register that drives ``upd_out_*``. A message enters the link register only
-while its class holds a credit, so neither class blocks the other. A
-completion bypasses its queue when the queue is empty and a credit is held.
-The node update takes an arrival only when the record-write queue has room
-for its write, counting an entry for each arrival already in the pipeline.
-The inbound queue returns an ``upd_in_credit`` pulse as each arrival leaves
-it.
+The outbound link has a record-write queue of 4 entries, a completion queue of
+2 entries and the link register that drives ``upd_out_*``. A message enters
+the link register only while its class holds a credit, so neither class blocks
+the other, and a completion goes ahead of a record write. A completion passes
+an empty queue straight to the link register when a credit is held. The node
+update takes an arrival only when the record-write queue has room for its
+write, counting an entry for each arrival in the read and merge stages. The
+inbound side has 4 places (``IN_CREDITS``), an input register and a 3-entry
+queue, and returns an ``upd_in_credit`` pulse as each arrival leaves it.
 
 A credit loop takes about 4 cycles (message register, hub register, credit
 register, counter update). The credits needed to keep one slice at the gather
@@ -324,145 +374,192 @@ Inbound        at most 0.5 (one arrival per 2 cycles)    2
 The write master shares one beat a cycle among six slices, which holds each
 slice well below the record-write rate above.
 
-4.6 Pending completions and status
-----------------------------------
+4.6 Pending completions, sweep and status
+-----------------------------------------
 
-A completion that finds its queue full sets the pending bit of its node (256
-flip-flops), and the pipeline goes on. The bit is served later by a replay in
-the arrival slot, which reads the stored union and meta word and sends the
-completion from them. A completed node no longer changes in the pass, since a
-further arrival is error 2. Record writes drain only into the write master,
-which does not wait on the crossbar, and a completion does not wait. No slice
-waits on another in a cycle and the two classes cannot deadlock.
+The arrival register takes a topology write first, then a sweep step, a
+replay of a pending completion, a crossbar arrival, and a triangle. A replay
+enters only when the completion queue has room, and an arrival only when its
+record write has room.
+
+A completion that finds the completion queue full at the result register sets
+the pending bit of its node (256 flip-flops), and the pipeline goes on. The
+lowest pending entry is replayed later. Its pending bit clears when the replay
+enters the arrival register, and is set again if the completion queue is full
+when the replay reaches the result register. Clearing the bit only when the
+replay queued its completion can send that completion twice, as the pipeline
+model showed (Protocol Models, section 5.1). A completed node no longer
+changes in the pass, since a further arrival is error 2. Record writes drain
+only into the write master, which does not wait on the crossbar, and a
+completion does not wait. No slice waits on another in a cycle and the two
+classes cannot deadlock.
 
 The sweep rewrites every meta word with tag 0 and count 0 and keeps the
-topology. Topology writes (``meta_*``) store the meta word directly and come
-only while the unit is idle. ``stat_idle`` is the registered AND of the idle
-outputs of all units, and is high only when the queues, pipeline, link
-registers and pending bits are all empty.
+topology. A slice sweeps by itself after reset, with ``stat_ready`` low from
+the reset on, and again on ``cfg_sweep``, which the top sends only at the tag
+wrap. A sweep step reads and writes back one meta word every two cycles, so
+the sweep takes 512 cycles in the node update and about 520 cycles from the
+release of ``rst_n`` to ``stat_ready``, or about 516 from ``cfg_sweep``.
+Topology writes (``meta_*``) store the meta word directly. They come only
+while the unit is idle, at most one every 4 cycles, which is the register
+block's rate. ``stat_idle`` is the registered AND of the idle outputs of all
+units, and is high only when the queues, pipeline, link registers and pending
+bits are all empty.
 
 5 Top micro-architecture
 ========================
 
+The arbiters of the top see only registers. Both AXI4 masters register their
+grants, and the crossbar arbitrates on target flags kept in its buffers, so
+no port ready, pop or credit count reaches an arbiter in the same cycle.
+These changes brought the worst setup slack of the placed top from -287 ps to
+-23.1 ps at SS with ideal clocks (commit 8041806), at the cost of a cycle in
+each AXI4 master.
+
 5.1 Leaf steering
 -----------------
 
-The stream register at the hub takes a beat whenever it is free, so
-``leaf_ready`` comes from registers and not from ``leaf_data`` in the same
-cycle. The held triangle waits there for a leaf credit of its slice, then goes
-out on the 128-bit leaf bus with the valid of that slice. The steering holds
-the leaf credits of all six slices and checks the leaf ID, dropping a
-triangle with error 3. In the DISCARD state it takes and drops every beat.
+``leaf_ready`` comes from a register, so it does not depend on ``leaf_valid``
+or ``leaf_data`` in the same cycle. A beat is taken into the stream register
+whenever the steering runs or discards. A beat that arrives in the cycle after
+the head stalls lands in a skid register, and ``leaf_ready`` falls while the
+skid is full. A beat may therefore be taken while its slice is full, and waits
+in the stream register for a leaf credit of that slice. It then goes out on
+the 128-bit leaf bus register with the valid of that slice. The steering holds
+the leaf credits of all six slices and checks the leaf ID, dropping a triangle
+with error 3. In the DISCARD state it takes and drops every beat.
 
 5.2 Update hub and crossbar
 ---------------------------
 
-Each slice link ends in a hub input register. Record writes go to a buffer
-per slice in front of the write master, and completions to the 6x6 crossbar,
-which has an output register and a round-robin arbiter for each slice. Each
-class has separate room at the hub and a separate credit. The hub sends an
-arrival to a slice only with an inbound credit, and inserts the source slice
-number into the node ID of a record write and the child ID of an arrival. A
-parent in the same slice as its child also goes through the hub, and the root
-completion goes to the register block. All writes to one record come from
-the slice that owns the node, and the slice, its hub buffer and the write
-master keep their order. They leave in arrival order.
+Each slice link lands in two buffers of two entries, one for record writes
+and one for completions, so that each class has the room that its two credits
+stand for. The head of the completion buffer is the hub input register of the
+completion path. A completion's target (parent slice, root or invalid parent)
+is decoded as it lands and kept in the buffer's flags. The 6x6 crossbar has a
+round-robin arbiter and an output register for each slice, and its arbiters
+and selects see only these registered flags. A grant takes effect only with an
+inbound credit, and the taken head leaves its buffer one cycle later, to keep
+the pop wires off the arbiters. Inbound sends are counted against the credits
+from the output valid, one cycle late, for the same reason.
+
+The hub inserts the source slice number into the child ID of an arrival, and
+the write master into the node ID of a record write. A
+parent in the same slice as its child also goes through the crossbar. The root
+completion borrows output 0, whose valid stays low for it, and its box is
+registered for the register block a cycle later. A completion whose parent
+names slice 6 or 7 is dropped with error 4, which the slice also detects
+before it sends. All writes to one record come from the slice that owns the
+node, and the slice, its hub buffer and the write master keep their order.
+They leave in arrival order.
 
 5.3 AXI4 masters
 ----------------
 
-The read master takes miss requests from the six slices in round-robin order
-and issues one AR a cycle, with the ID and address of section 6.1 of the
-Interface Specification. Each R beat is registered at the hub and broadcast on
-the fill bus with a ``fill_valid`` for the requesting slice, the shared tag,
-and the half of the beat named by the ID. A beat with RRESP not OKAY or RLAST
-low raises error 5. The master counts outstanding reads for the idle test.
+The write master picks a record write from the six hub buffers in round-robin
+order, registers the winner and selects from it in the next cycle, and takes
+one record a cycle into two staging entries. Each entry drives AW and W with
+independent handshakes, and W may leave up to one cycle ahead of its AW. A
+record reaches W two cycles later than in the plan. The master builds the beat
+of section 6.2 of the Interface Specification with the current pass tag,
+raises error 6 on a BRESP other than OKAY, and counts the B responses still
+owed.
 
-The write master takes record writes from the six hub buffers in round-robin
-order and drives AW and W, one beat each, with independent handshakes. It
-builds the beat of section 6.2 of the Interface Specification with the current
-pass tag, raises error 6 on a BRESP other than OKAY, and counts the B
-responses still owed.
+The read master holds a miss register for each slice, picks among them in
+round-robin order with a registered grant, and issues one AR a cycle with the
+ID and address of section 6.1 of the Interface Specification. The grant adds
+one cycle between a miss and its AR. Each R beat is registered at the hub and
+broadcast on the fill bus with a ``fill_valid`` for the requesting slice, the
+shared tag, and the half of the beat named by the ID. A beat with RRESP not
+OKAY or RLAST low raises error 5. The master counts outstanding reads for the
+idle test.
 
 5.4 Register block
 ------------------
 
 The AXI4-Lite side (``lite_regs``) handles the handshake only. An accepted
 write crosses to the core side as a level held for one ``lite_clk`` cycle
-with its address and data, and the write readies then stay low for at least
-one ``lite_clk`` cycle, so the level always falls between two writes. An
-edge detector on the core side takes each write once and registers its
-response, which the AXI4-Lite side gives in the next ``lite_clk`` cycle. A
-read passes its address across, and the core side returns the data through a
-register.
+with its address and data, and the write readies stay low for at least one
+``lite_clk`` cycle after it, so the level always falls between two writes.
+An edge detector on the core side takes each request once and registers its
+response in the next core cycle, which the AXI4-Lite side takes at its next
+edge. Every decision that reads an AXI4-Lite input is made inside
+``lite_regs``. A read passes its address across, and the core side returns
+the data through a register.
 
-The core side (``refit_control``) sits beside it on ``core_clk`` and is
-reset by ``rst_n`` only. It holds every register, the pass-tag counter and
-the pass state machine (idle, sweep, run, discard, drain), and drives
-``irq_done``. Its registered outputs reach the hub and the slices through
-``core_clk`` pipeline stages no more than 500 um apart, listed in the
-following table with x from the west die edge (slice k stands at x = 90 +
-180 k um).
+The core side (``refit_control``) sits beside it on ``core_clk`` and is reset
+by ``rst_n`` only. It holds every register, the pass-tag counter and the pass
+state machine (idle, wait for the wrap sweep, run, discard, drain), and drives
+``irq_done``. Its registered outputs reach the hub and the slices through the
+``core_clk`` stages listed in the following table, with the register
+positions of the placed top (commit 8041806) as x from the west die edge.
 
-=======  =======  ==================================================
-Stage    x (um)   Feeds
-=======  =======  ==================================================
-Block    40       middle stage
-Middle   290      hub stage
-Hub      540      hub units, all six slices, ``irq_done``
-=======  =======  ==================================================
+=======  ===============  ===============================================
+Stage    x (um)           Feeds
+=======  ===============  ===============================================
+Block    1.7 to 31.8      middle stage
+Middle   276.8 to 316.8   hub stage
+Hub      middle of band   hub units, ``irq_done``, the slice stages
+Slice    on the way to    one slice each
+         each slice
+=======  ===============  ===============================================
 
-Every slice is fed from the hub stage, at most 450 um away. The pass start
-therefore reaches all six together, and their valid bits are cleared before
-the first triangle can arrive through the leaf steering. Status returns the
-same way. The hub registers the status outputs of the slices and merges them
-with its own, and the result passes the middle stage to the block. The root
-box is registered at the hub and taken by the block in one hop of about
-500 um. The bases, the topology writes and the pass control travel as
-parallel buses, which the band count of section 9.2 includes.
+A stage shared by several slices was placed at the middle of its loads, so
+the way to the nearest slice doubled back. Each slice therefore takes its
+controls through a stage of its own. The pass start reaches all six together,
+and their valid bits are cleared before the first triangle can arrive through
+the leaf steering. Status returns the same way. The hub registers the status
+outputs of the slices and merges them with its own, and the result passes the
+middle stage to the block. The root box registers of the block are placed
+midway to the hub and load from the hub's root register in one cycle. The
+bases, the topology writes and the pass control travel as parallel buses,
+which the band count of section 9.2 includes.
 
 5.5 Done logic
 --------------
 
 DONE is set when the root completion has arrived and the AND of every idle
-flag has then held for a number of consecutive cycles. The flags are the six
+flag has then held for 16 consecutive cycles. The flags are the six
 ``stat_idle`` outputs, the hub buffers, the leaf steering, the read master
-with no read outstanding and the write master with no B response owed. The
-slowest flag reaches the block 3 cycles after it changes (slice register, hub
-status register, middle stage). To that the wait adds the 5 cycles of the
-longest message hop (section 6), so that a message between two registers
-whose flags are read in different cycles is always seen. The wait must
-therefore be at least 8 cycles, and the block waits 16. The drain after ACK
-in the DISCARD state ends when the same idle test holds, without waiting for
-the root.
+with no read outstanding and the write master with no B response owed. A hub
+flag reaches the block two cycles after its register and a slice flag at
+least three,
+so a message passing from a hub register into a slice can be seen by neither
+for a cycle or more. The run of 16 covers that with room for a flag that lags
+by ten cycles. DONE is then set about 19 cycles after the last B response,
+and ``irq_done`` follows through the control stages. The drain after ACK in
+the DISCARD state ends when the same idle run holds, no sweep is running and
+every slice is ready, without waiting for the root.
 
 6 Completion latency
 ====================
 
-Node completion to the slice of the parent is budgeted as follows, counted in
-cycles after the edge that registers the completing result in the slice of
-the child.
+Node completion to the slice of the parent takes the registers listed in the
+following table, counted in cycles after the edge that registers the
+completing result in the slice of the child.
 
 =====  =======================================================  ============
 Cycle  Register                                                 Wire
 =====  =======================================================  ============
 0      result register, child slice (``result_complete_q``)
 1      outbound link register, north edge of the slice
-2      hub input register                                       up to 500 um
-3      hub output register, after arbitration and 6:1 select
+2      head of the hub completion buffer, target flags          up to 500 um
+3      crossbar output register, after arbitration on the
+       flags
 4      inbound register of the parent slice                     up to 500 um
 5      arrival register, parent slice (``arrival_valid_q``)
-6      margin
 =====  =======================================================  ============
 
 The limit is 6 cycles, uncontended, for a parent in any slice including the
 same one. It is measured from ``result_complete_q`` in ``u_node_update`` of
 the child slice to ``arrival_valid_q`` with the parent entry in
 ``arrival_node_q`` of the parent slice. Uncontended means no other message for
-the same crossbar output. The arrival slot may still wait one cycle for its
-parity after a triangle, and the sixth cycle covers that. Both 500 um legs
-take one cycle each (section 8.2). A register added to one leg would be needed
-on the other too and give seven cycles. Neither leg may have one.
+the same crossbar output. The completion latency test measured 5 cycles for
+all 36 pairs of child and parent slice (``limit=6``, commit 6eccbb9, and the
+same at commit 8041806). A completion takes 6 cycles when the parent's
+arrival slot is busy, and the sixth cycle covers that. Both 500 um legs take
+one cycle each (section 8.2). A register added to one leg would be needed on
+the other too and give seven cycles, so neither leg may have one.
 
 7 Throughput
 ============
@@ -483,19 +580,31 @@ AXI4 write data channel  1.33 beats                   1.33 cycles a triangle in 
 AXI4 read data channel   0.45 beats                   0.45 cycles a triangle in the unit
 =======================  ===========================  =====================================
 
-A slice meets its goal of 4 cycles a triangle with 0.55 cycles to spare. The
-unit goal of about 0.7 cycles a triangle is the six slices taken together, and
-it cannot be met. The write data channel carries one record write per arrival
-and bounds the unit at 1.33 cycles a triangle, so the unit will miss its goal
-by at least 0.63 cycles a triangle, nearly a factor of two. The leaf-work
-stream alone would bound it at 1.0. The goal is kept as stated. The design is
-built so that the write master is the only limit, and the miss is listed with
-the figure that the workload run measures.
-
 The workload run of each testbench prints ``FIGURE cycles_per_triangle`` and
-``FIGURE gather_hit_pct``. Hits are counted as one minus AXI4 reads over
-three times the triangles. The memory model answers reads after 40 cycles and
-takes one write beat a cycle.
+``FIGURE gather_hit_pct``. Cycles a triangle are the cycles from the first to
+the last beat of the stream over the triangles. Hits are counted as one minus
+AXI4 reads over three times the triangles. The memory model answers reads
+after 40 cycles and takes one write beat a cycle. The results are listed in
+the following table.
+
+=====================  ==========  ========  ==========================================
+Figure                 Goal        Measured  Run
+=====================  ==========  ========  ==========================================
+Slice, cycles a        at most     3.422     slice bench, ``workload``, commit 6eccbb9
+triangle               4.0
+Unit, cycles a         about 0.7   1.458     top bench, ``workload``, commit 6eccbb9,
+triangle                                     the same at commit 8041806
+Gather hits            84% to 86%  85.03%    both workload runs above
+=====================  ==========  ========  ==========================================
+
+The slice meets its goal. The unit misses its goal of about 0.7 cycles a
+triangle by a factor of two, and the miss is open. The goal is the six
+slices taken together, but the write data channel carries one record write
+per arrival. The workload run wrote 4,095 records for 3,072 triangles, which
+bounds the unit at 1.33 cycles a triangle, and the leaf-work stream alone
+would bound it at 1.0. The measured 1.458 lies 0.13 above the write channel's
+bound, and that remainder has not been analysed yet. The goal is kept as
+stated.
 
 8 Timing budgets
 ================
@@ -521,10 +630,12 @@ Resets              ``rst_n``,          asynchronous   north,
                     ``lite_rst_n``                     west
 ==================  ==================  =============  ======  ==========
 
-The resets are bounded by set_max_delay at 500 ps to every synchroniser. No
-path runs from an input port to an output port without a register, because the
-stream budgets alone (450 + 450 ps) leave less than 100 ps of the cycle for
-it.
+The resets are bounded by set_max_delay at 1,000 ps, one core period, to
+every synchroniser of the top, because ``rst_n`` runs from the middle of the
+north edge to the register block at the west end and to every slice. No
+path runs from an input port to an output port without a register, because
+the stream budgets alone (450 + 450 ps) leave less than 100 ps of the cycle
+for it.
 
 8.2 Link hops
 -------------
@@ -574,9 +685,9 @@ Input      ``leaf_*``, ``fill_*``, ``upd_in_*``,                 600 ps     0
 Both       ``scan_in``, ``scan_out``, in ``shift``               4.0 ns     0
 =========  ====================================================  =========  =====
 
-``rst_n`` is asynchronous and bounded by set_max_delay at 500 ps.
-``scan_en`` is held at 0 in ``func``. A zero minimum gives no hold credit for
-the band wire, and the slice meets hold at its ports by itself.
+``rst_n`` is asynchronous and bounded by set_max_delay at 500 ps inside the
+slice. ``scan_en`` is held at 0 in ``func``. A zero minimum gives no hold
+credit for the band wire, and the slice meets hold at its ports by itself.
 
 9 Floorplan
 ===========
@@ -586,87 +697,90 @@ the band wire, and the slice meets hold at its ports by itself.
 
 The unit is a strip with its long side east to west, between the L1 to the
 north and the traversal unit to the south. The six slices stand in a row
-along the south core edge, with plain channels of 10 um or less between them,
-and the band of the top runs the full width above them. The slices route up
-to M6, and the only layer of the top above them is M7, which runs north to
-south in this PDK. All east-west wiring of the top is therefore in the band.
-The hub is in the middle of the band under the AXI4 pins, and the register
-block at its west end. The die is derived in the following table. Every
-figure is an estimate until the first synthesis.
+along the south core edge, in R0 with their signal pins north, and the band
+of the top runs the full width above them. The slices route up to M6, and the
+only layer of the top above them is M7, which runs north to south in this
+PDK. All east-west wiring of the top is therefore in the band. The hub is in
+the middle of the band under the AXI4 pins, and the register block at its
+west end. The die of the placed top (commit 8041806), built on stand-in views
+of the placed slice, is derived in the following table.
 
-===================  ========================================  ===========
-Item                 Derivation                                Value
-===================  ========================================  ===========
-Slice row            6 x 170 + 5 x 10 um                       1,070 um
-Die width            row, and about 2 um at each end           1,075 um
-Band height          section 9.2                               73 um
-Die height           88 + 73 um, with about 1 um gap and edge  163 um
-Aspect ratio         1,075 / 163                               6.6 : 1
-Die area                                                       0.175 mm2
-===================  ========================================  ===========
+===================  ==============================================  ==============
+Item                 Derivation                                      Value
+===================  ==============================================  ==============
+Slice                stand-in view of the placed slice               178.36 x 91.80 um
+Slice pitch          slice and at most 10 um, on a 0.144 um grid     188.352 um
+Channel              pitch less slice                                9.99 um
+Slice row            5 x 188.352 + 178.362 um                        1,120.12 um
+Die width            row and 1.728 um at each end                    1,123.58 um
+Band bottom          slice, 1.08 um gap, whole rows                  92.88 um
+Band height          section 9.2                                     74.25 um
+Die height           92.88 + 74.25 + 1.08 um                         168.21 um
+Aspect ratio         1,123.58 / 168.21                               6.68 : 1
+Die area                                                             0.189 mm2
+===================  ==============================================  ==============
+
+The strip comes to 6.68 : 1 against its target of about 7 : 1. The cause is
+the band, which is 74.25 um high where the plan had 59 um. The plan counted
+about 1,700 band wires. It left out the 355 wires between the register block
+and the hub, which include the 192-bit root box, and the links with their
+status came to 513 wires a slice. With a 59 um band the same
+row would give about 7.3 : 1. Carrying the bases and the root box as 32-bit
+words over one shared bus would cut the register traffic and bring the strip
+near 7 : 1. That change is open.
+
+The routed slice of run 6 is 180.20 um wide, 1.84 um wider than the stand-in.
+The same rules then give a pitch of 190.08 um, channels of 9.88 um, a die of
+1,134.05 x 168.21 um and 6.74 : 1, once the top is built on the routed views.
 
 9.2 Band
 --------
 
-The band is sized at its busiest cut, the west side of the hub. The wires
-that cross that cut are counted in the following table. A slice link is 498
-wires: ``upd_out_*`` 239, ``upd_in_*`` 215, ``miss_*`` 41 and one each for
-``fill_valid``, ``leaf_valid`` and ``leaf_credit``.
+The band is sized at its busiest cut, the west edge of the hub. The wires
+that cross that cut are counted in the following table.
 
 =================================================================  ======
 Group                                                              Wires
 =================================================================  ======
-Links of slices 0 to 2                                              1,494
-Leaf bus                                                              128
-Fill bus (tag and data)                                               103
-Register block to hub: bases, topology writes, pass control           124
-Hub to register block: status, error node, root box                   232
-Total                                                               2,081
+Links and status of slices 0 to 2, 3 x 513                          1,539
+Leaf, fill, topology and pass broadcasts                              270
+Register block to the hub and back, root box included                 355
+Total                                                               2,164
 =================================================================  ======
 
 The band uses M4 and M6 alone, which run east to west at pitches of 48 and
-64 nm, 20.8 + 15.6 = 36.5 tracks a micron. At 80% use that is 29 tracks a
-micron. The band is budgeted for 2,125 wires, which leaves about 40 spare,
-and needs 2,125 / 29 = 73 um. M2 is left to the cells and local wiring of the
-hub, because an M2 wire meets the 160 ps transition for only about 140 um.
-
-The links and broadcasts alone are 1,725 wires (59 um), which would give a
-die of about 1,075 x 150 um (7.2 : 1). The register traffic adds 14 um to
-the band, and the strip comes to 6.6 : 1, at the low end of its target of
-about 7 : 1. Carrying the bases and the root box as
-32-bit words over one shared bus would cut the register traffic to about 100
-wires and bring the strip back to about 7 : 1. That change is open.
+64 nm, 20.8 + 15.6 = 36.5 tracks a micron. At 80% use that is 29.2 tracks a
+micron, and 2,164 / 29.2 = 74.1 um, rounded up to whole rows, gives 74.25 um.
+M2 is left to the cells and local wiring of the hub, because an M2 wire meets
+the 160 ps transition for only about 140 um.
 
 The leaf-work pins sit on the south edge below the middle channel, which lies
 under the hub. Their 130 wires reach the band on M3, M5 and M7, which offer
-278 + 208 + 156 = 642 tracks across the 10 um channel.
+278 + 208 + 156 = 642 tracks across a 10 um channel.
 
 9.3 Slice outline
 -----------------
 
-The slice outline is derived in the following table.
+The slice outline of run 6 is derived in the following table.
 
 =========================================  ==================================
 Item                                       Value
 =========================================  ==================================
 Macros                                     16.72 x 84 + 3 x 16.72 x 42
-                                           + 8.36 x 42 = 3,862 um2
-Standard cells, 24,000                     3,400 to 4,300 um2
-Core at 53% (cells and macros over core)   13,700 to 15,400 um2
-Outline                                    170 x 88 um (14,960 um2)
+                                           + 8.36 x 42 = 3,862.3 um2
+Standard cells after synthesis             4,595.6 um2
+Core height, 332 rows                      89.64 um
+Core width, (3,862.3 + 4,595.6) / 0.53     178.04 um
+/ 89.64, on the site grid
+Die, 1.08 um margin on each side           180.20 x 91.80 um
 =========================================  ==================================
 
-The height is set by the 84 um vertex cache and the pairs of 42 um memories,
-with 2 um above and below them. The outline holds 49% to 55% over the cell
-range. Its signal pins (786) stand on the north edge on M5, one every fourth
-track (0.19 um), which takes 151 um of the 170 um edge.
-
-The cell range is the main risk to the outline. The slice holds about 11,000
-flip-flops (section 11), which is 3,200 um2 as plain flip-flops at 0.29 um2
-and 4,000 um2 after the scan swap at 0.36 um2, before any logic. If the first
-synthesis confirms this, the cell area lies near 5,000 um2, and at 53% the
-slice grows to about 190 x 88 um and the die to about 1,195 um (7.3 : 1).
-The outline is fixed at RTL freeze from the measured area.
+The height is set by the 84 um vertex cache and the columns of two 42 um
+memories, which stand 0.096 um apart (run 3), with keep-outs of 2.16 um above
+and below them. The width follows from the synthesized area at a starting
+utilization of 53%. The slice placed at 61.0% (run 2) and routed at 62.5%
+(run 6). Its 786 signal pins stand on the north edge on M5, one every fourth
+track (0.19 um), which takes 151 um of the 180 um edge.
 
 9.4 Macro placement
 -------------------
@@ -686,8 +800,12 @@ East    ``fakeram_256x64`` over ``fakeram7_256x32``  R0           flush with the
 
 The gather and reducer logic lies between the cache and the west column, and
 the node update logic between the two columns. Data flows west to east. The
-registered output of the reducer crosses the west column on M6. The scan pins
-on the west and east edges are on M6, which passes over the macros.
+upper macro of each column stands two M4 tracks (0.096 um) above the lower
+one, because the lowest pin of the upper macro is too close to the blockage
+of the lower one on M4 (run 3). The registered output of the reducer crosses
+the west column on M6. The scan pins on the west and east edges are on M6,
+which passes over the macros. The floorplan check of the slice passes on
+macro orientation and pin edges, keep-outs and the grid.
 
 9.5 Pins of the top
 -------------------
@@ -704,8 +822,8 @@ West   ``s_axil_*``, ``lite_rst_n``, ``scan_en``, ``scan_in``
 East   ``scan_out``
 =====  ============================================================================
 
-``irq_done`` leaves the hub stage of the control pipeline (section 5.4), one
-cycle after the register block sets it.
+``irq_done`` leaves the hub stage of the control pipeline (section 5.4), two
+cycles after the register block sets it.
 
 10 Power grid and IR drop
 =========================
@@ -714,18 +832,19 @@ The slices route on M1 to M6 and carry their supply pins on M6. M5 straps
 cross the macros and drop onto their M4 supply stripes. The top routes
 signals on M1 to M7 and builds its grid on M7 to M9 over the slices, reaching
 the slice supply pins from M7. The static drop of 3% per rail is shared
-between the levels, whose drops add, as listed in the following table. The
-SRAM figures are the estimates of 6 mW for a 256x128, 4 mW for a 256x64 and
-2.5 mW for a 256x32.
+between the levels, whose drops add, as listed in the following table.
 
-=======  =====  =================================  ===================
-Level    Share  SRAM power                         Measured drop
-=======  =====  =================================  ===================
-Slice    1.0%   6 + 3 x 4 + 2.5 = 20.5 mW          not yet measured
-Top      2.0%   6 x 20.5 = 123 mW passed through   not yet measured
-=======  =====  =================================  ===================
+=======  =====  ====================================  ======================
+Level    Share  Power                                 Measured drop
+=======  =====  ====================================  ======================
+Slice    1.0%   40.6 mW, SRAMs 34.7 mW (run 6)        0.26% (run 6)
+Top      2.0%   not yet measured                      not yet measured
+=======  =====  ====================================  ======================
 
-Cell power is taken from the activity of the workload run.
+The slice's power comes from the activity of its bench workload. The SRAM
+power rests on the estimates of 6 mW for a 256x128, 4 mW for a 256x64 and
+2.5 mW for a 256x32 and on their typical-only views, so the power and the
+drop are estimates for the SRAMs.
 
 11 Clock tree and scan
 ======================
@@ -734,36 +853,38 @@ Both clock pins are at the middle of the north edge. The core tree runs along
 the band, feeds the registers of the top and the six slice clock pins, and is
 balanced with the insertion delay of each slice from its timing model. The
 ``lite_clk`` tree starts at the same point and is balanced to the core tree at
-the register block, where the two clocks meet. SRAM clock pins hang on the
-register tree. The clock transition limit is 80 ps at every corner.
+the register block, where the two clocks meet. The clock transition limit is
+80 ps at every corner.
+
+Inside the slice, each SRAM clock pin takes a buffer of its own from the
+free-running register tree, because a leaf behind a clock gate clocked its
+SRAM only while an unrelated enable was high (run 5). The clock figures of
+the routed slice are listed in the following table (run 6).
+
+=====================================================  ==========================
+Figure                                                 Value
+=====================================================  ==========================
+Mean clock latency at SS                               190.7 ps
+Skew among registers                                   14.3 ps
+Clock slew at any tree pin, SS (own check, limit 80)   68.5 ps
+Hold cells                                             2,214, 2.26% of cell area
+SRAM inputs with none, one or two hold cells           244, 105 and 53 of 402
+=====================================================  ==========================
 
 Hold is repaired with the HB delay cells of the PDK freed for use, with 5 ps
-of margin inside a slice for flat timing. Each SRAM input needs about 50 ps of
-hold and gets one delay cell and one buffer. A slice has 402 such inputs, so
-about 800 cells.
+of margin inside a slice for flat timing, and again on the extracted layout
+after detailed routing. The router also pads endpoints that meet hold by less
+than its allowance for coupling, which is part of the share above.
 
 Every flip-flop is on a scan chain except those of the reset synchronisers.
-The flip-flops of a slice are estimated in the following table.
-
-=================================================  ===========
-Unit                                               Flip-flops
-=================================================  ===========
-Leaf queue and input registers                     1,000
-Vertex gather (256 valid bits, 16 miss entries)    5,600
-Leaf reducer                                       500
-Node update (pipeline, 256 pending bits)           1,500
-Outbound queues and link, inbound queue            2,300
-Total                                              10,900
-=================================================  ===========
-
-A slice has 12 chains of about 900 flip-flops, at most about 1,000, which run
-west to east from ``scan_in`` on its west edge to ``scan_out`` on its east
-edge. The top strings chain k (0 to 11) of the six slices in series, from
-``scan_in[k]`` on the west edge to ``scan_out[k]`` on the east edge, about
-5,500 flip-flops and 55 us a load at 100 MHz. The flip-flops of the top go on
-chains 12 to 14 (``core_clk``) and chain 15 (``lite_clk``), stitched by
-placement. No chain mixes the two clock domains, and ``scan_en`` has a buffer
-tree of its own.
+A slice holds 11,015 flip-flops at ``MISS_QUEUE_DEPTH`` 17 (run 2), on 12
+chains of about 918, which run west to east from ``scan_in`` on its west edge
+to ``scan_out`` on its east edge. The top strings chain k (0 to 11) of the six
+slices in series, from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on
+the east edge, about 5,500 flip-flops and 55 us a load at 100 MHz. The 9,675
+registers of the top (commit 8041806) go on chains 12 to 14 (``core_clk``)
+and chain 15 (``lite_clk``), stitched by placement. No chain mixes the two
+clock domains, and ``scan_en`` has a buffer tree of its own.
 
 12 Next stepping
 ================
@@ -773,18 +894,19 @@ transition limit from 160 to 110 ps. It is made by one script on the routed
 database of each level (the slice once), proved equivalent, signed off again,
 and reported with the instances that it touched. The clock tree, SRAMs, pins
 and outlines are frozen. Cells may be added, resized or swapped in Vt, with at
-most 4% of the instances of a level added or moved (960 in a slice and 640 in
-the top at planned size). Setup, the SLVT cap and the hold-buffer limit are
-kept.
+most 4% of the instances of a level added or moved, about 1,230 in the routed
+slice of run 6 and about 1,540 in the placed top. Setup, the SLVT cap and the
+hold-buffer limit are kept.
 
-A wire cannot be brought from 160 to 110 ps by resizing its driver, and the
-two broadcasts alone would need about 1,080 added repeaters against the 640
-allowed in the top. The base revision therefore repeats the long wires of the
-band for 110 ps from the start. Other nets are closed to the base limits. Hold
-at 10 ps is met mostly by resizing hold buffers in place to slower delay cells
-of the same width, which adds and moves nothing. Every routed base run
-reports the nets over 110 ps and the endpoints short at 10 ps, so the script
-is known to fit within 4% before it is written.
+A wire cannot be brought from 160 to 110 ps by resizing its driver, so the
+base revision repeats the long wires of the band for 110 ps from the start
+(section 2). Other nets are closed to the base limits. Hold at 10 ps is met
+mostly by resizing hold buffers in place to slower delay cells of the same
+width, which adds and moves nothing. Every routed base run reports the nets
+over 110 ps and the endpoints short at 10 ps. The routed slice of run 6 has
+17 nets between 110 and 125 ps (worst 124.8 ps), which need larger drivers,
+and no endpoint short at 10 ps, so its script needs no hold cells. The top
+has not been routed yet.
 
 13 Sign-off names and targets
 =============================
@@ -794,22 +916,26 @@ The sign-off configurations are ``signoff/refit_slice.toml`` and
 ``signoff/refit_slice_eco.toml`` and ``signoff/bvh_refit_eco.toml`` for the
 next stepping. All use the modes and clock names of section 3.1.
 
-The targets and their measured figures are listed in the following table. No
-measured figure has been entered yet, and each will name the run that made
-it.
+The targets and their measured figures are listed in the following table. The
+top is not routed yet, so its setup figure is from placement with ideal
+clocks. Paths through the SRAMs are timed on their typical-only views, so the
+slice's slack figures are estimates for those paths.
 
-=================================  ===================================  ====================
+=================================  ===================================  =============================================
 Target                             Limit                                Measured
-=================================  ===================================  ====================
-SLVT cells                         at most 32% of cells, each level     not yet measured
-Max transition, data               160 ps (110 ps next stepping)        not yet measured
-Max transition, clock              80 ps, every corner                  not yet measured
-Hold buffers                       under 8% of cell area, each level    not yet measured
-Node completion latency            at most 6 cycles, uncontended        not yet measured
-Static IR drop                     3% per rail, 1.0% slice, 2.0% top    not yet measured
-Cycles a triangle, slice           at most 4.0                          not yet measured
-Cycles a triangle, unit            at most 0.7 (bound 1.33, section 7)  not yet measured
-Gather hits in the workload        84% to 86%                           not yet measured
-Cells, slice                       24,000 planned                       not yet measured
-Cells, top                         16,000 planned                       not yet measured
-=================================  ===================================  ====================
+=================================  ===================================  =============================================
+Setup, slice, SS                   0 ps or more                         +53.9 ps (run 6)
+Hold, slice, FF                    0 ps or more                         +11.2 ps (run 6)
+Setup, top, SS                     0 ps or more, routed                 -23.1 ps placed, ideal clocks (8041806)
+SLVT cells                         at most 32% of cells, each level     slice 0% (run 6), top not yet measured
+Max transition, data               160 ps (110 ps next stepping)        slice met, 17 nets over 110 ps (run 6)
+Max transition, clock              80 ps, every corner                  slice 68.5 ps at SS (run 6)
+Hold buffers                       under 8% of cell area, each level    slice 2.26% (run 6), top not yet measured
+Node completion latency            at most 6 cycles, uncontended        5 cycles, all 36 pairs (commit 6eccbb9)
+Static IR drop                     3% per rail, 1.0% slice, 2.0% top    slice 0.26% (run 6), top not yet measured
+Cycles a triangle, slice           at most 4.0                          3.422 (commit 6eccbb9)
+Cycles a triangle, unit            about 0.7 (bound 1.33, section 7)    1.458, not met (commit 6eccbb9)
+Gather hits in the workload        84% to 86%                           85.03% (commit 6eccbb9)
+Cells, slice                       24,000 planned                       23,808 (run 2)
+Cells, top                         24,331, corrected (section 2)        24,331 (commit 8041806)
+=================================  ===================================  =============================================
