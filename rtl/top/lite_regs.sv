@@ -36,6 +36,13 @@ module lite_regs (
 );
 
   logic        port_up;
+  logic        aw_take;
+  logic        w_take;
+  logic        ar_take;
+  logic        write_ready;
+  logic        read_ready;
+  logic        issue_write;
+  logic        issue_read;
   logic        read_clk;
 
   logic        aw_full_q;
@@ -63,29 +70,17 @@ module lite_regs (
   assign s_axil_arready = port_up && !ar_full_q;
 
   // handshakes and issue to the core side
-  // Every decision that reads an AXI4-Lite input is made inside this block.
-  // Through a separate net, Verilator was seen to keep a stale value when an
-  // input changed in the core cycle between two lite_clk edges, and to miss a
-  // write. A request is a level held for exactly one lite cycle and low for at
-  // least one before the next, so the edge detector on the core side takes it
-  // once.
+  // A request is a level held for exactly one lite cycle and low for at least
+  // one before the next, so the edge detector on the core side takes it once.
+  assign aw_take     = s_axil_awvalid && port_up && !aw_full_q;
+  assign w_take      = s_axil_wvalid && port_up && !w_full_q;
+  assign ar_take     = s_axil_arvalid && port_up && !ar_full_q;
+  assign write_ready = aw_full_q && w_full_q && (!bvalid_q || s_axil_bready);
+  assign read_ready  = ar_full_q && (!rvalid_q || s_axil_rready);
+  assign issue_write = !request_q && core_rst_n && write_ready && !(read_ready && last_write_q);
+  assign issue_read  = !request_q && core_rst_n && read_ready && !issue_write;
+
   always_ff @(posedge lite_clk) begin
-    logic aw_take;
-    logic w_take;
-    logic ar_take;
-    logic write_ready;
-    logic read_ready;
-    logic issue_write;
-    logic issue_read;
-
-    aw_take     = s_axil_awvalid && port_up && !aw_full_q;
-    w_take      = s_axil_wvalid && port_up && !w_full_q;
-    ar_take     = s_axil_arvalid && port_up && !ar_full_q;
-    write_ready = aw_full_q && w_full_q && (!bvalid_q || s_axil_bready);
-    read_ready  = ar_full_q && (!rvalid_q || s_axil_rready);
-    issue_write = !request_q && core_rst_n && write_ready && !(read_ready && last_write_q);
-    issue_read  = !request_q && core_rst_n && read_ready && !issue_write;
-
     if (!lite_rst_n) begin
       aw_full_q    <= 1'b0;
       w_full_q     <= 1'b0;
