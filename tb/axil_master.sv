@@ -41,15 +41,15 @@ module axil_master (
   longint      lite_cycle  = 0;
 
   initial begin
-    awaddr  = '0;
-    awvalid = 1'b0;
-    wdata   = '0;
-    wstrb   = '0;
-    wvalid  = 1'b0;
-    bready  = 1'b1;
-    araddr  = '0;
-    arvalid = 1'b0;
-    rready  = 1'b1;
+    awaddr  <= '0;
+    awvalid <= 1'b0;
+    wdata   <= '0;
+    wstrb   <= '0;
+    wvalid  <= 1'b0;
+    bready  <= 1'b1;
+    araddr  <= '0;
+    arvalid <= 1'b0;
+    rready  <= 1'b1;
   end
 
   function automatic void flag(string text);
@@ -69,11 +69,10 @@ module axil_master (
     else if (lite_age < 8) lite_age <= lite_age + 1;
   end
 
-  // The block's outputs change only on rising edges, and the bench drives its
-  // inputs and resets on the falling core edge. The handshakes of the next
-  // register-clock edge are therefore judged a quarter core cycle ahead of it:
-  // read at the edge itself, a flop output may already hold its new value in
-  // one simulator and not in another.
+  // The block's outputs change only on rising edges. The handshakes of the
+  // next register-clock edge are therefore judged a quarter core cycle ahead
+  // of it: read at the edge itself, a flop output may already hold its new
+  // value in one simulator and not in another.
   realtime rise_time   = 0.0;
   realtime half_period = 0.5;
   bit      awready_seen = 1'b0;
@@ -123,50 +122,180 @@ module axil_master (
   endtask
 
   // ------------------------------------------------------------------------
-  // one write: address and data together, then its response
+  // port registers
   // ------------------------------------------------------------------------
-  // signals change on the falling core edge, away from both clocks' rising edges
-  task automatic issue_write(input logic [15:0] address, input logic [31:0] data,
-                             input logic [3:0] strobe, output bit taken);
-    bit address_taken = 1'b0;
-    bit data_taken    = 1'b0;
-    int waited        = 0;
-    taken = 1'b0;
-    @(negedge clk);
-    awaddr  = address;
-    awvalid = 1'b1;
-    wdata   = data;
-    wstrb   = strobe;
-    wvalid  = 1'b1;
-    while (!(address_taken && data_taken)) begin
-      @(posedge lite_clk);
-      if (!lite_rst_n) begin
-        @(negedge clk);
-        awvalid = 1'b0;
-        wvalid  = 1'b0;
-        return;
+  // The tasks only queue requests. The inputs of the block are driven here,
+  // through nonblocking assignments on the rising register-clock edge, as a
+  // register would drive them. When a task changed them, Verilator was seen
+  // to leave the logic behind an input unevaluated, in the RTL as Yosys reads
+  // it, until after the next register-clock edge, so that the block took a
+  // write a cycle late or never. A request queued at an edge waits for the
+  // next one, so that the order of processes at the edge cannot move it.
+  typedef struct {
+    int          number;
+    realtime     queued;
+    int          gap;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } request_t;
+
+  request_t write_queue [$];
+  request_t read_queue [$];
+  bit       write_result [int];
+  bit       read_result [int];
+  int       requests       = 0;
+  int       write_number   = 0;
+  int       read_number    = 0;
+  int       write_gap      = 0;
+  int       read_gap       = 0;
+  bit       write_open     = 1'b0;
+  bit       address_open   = 1'b0;
+  bit       data_open      = 1'b0;
+  bit       read_open      = 1'b0;
+  realtime  withdraw_write = -1.0;
+  realtime  withdraw_read  = -1.0;
+  event     edge_done;
+
+  function automatic bit due(realtime queued);
+    return queued >= 0.0 && queued < $realtime;
+  endfunction
+
+  always @(posedge lite_clk) begin
+    request_t request;
+    if (!lite_rst_n) begin
+      if (write_open) write_result[write_number] = 1'b0;
+      if (read_open) read_result[read_number] = 1'b0;
+      foreach (write_queue[i]) write_result[write_queue[i].number] = 1'b0;
+      foreach (read_queue[i]) read_result[read_queue[i].number] = 1'b0;
+      write_queue.delete();
+      read_queue.delete();
+      write_open   = 1'b0;
+      address_open = 1'b0;
+      data_open    = 1'b0;
+      read_open    = 1'b0;
+      awvalid <= 1'b0;
+      wvalid  <= 1'b0;
+      arvalid <= 1'b0;
+    end else begin
+      // write channel
+      if (address_open && awready_seen) begin
+        address_open = 1'b0;
+        awvalid <= 1'b0;
       end
-      if (!address_taken && awready_seen) address_taken = 1'b1;
-      if (!data_taken && wready_seen) data_taken = 1'b1;
-      waited++;
-      @(negedge clk);
-      if (address_taken) awvalid = 1'b0;
-      if (data_taken) wvalid = 1'b0;
-      if (waited > RESPONSE_TIMEOUT) begin
-        flag($sformatf("write to %h not taken", address));
-        awvalid = 1'b0;
-        wvalid  = 1'b0;
-        return;
+      if (data_open && wready_seen) begin
+        data_open = 1'b0;
+        wvalid <= 1'b0;
+      end
+      if (write_open && (address_open || data_open) && due(withdraw_write)) begin
+        write_result[write_number] = 1'b0;
+        write_open   = 1'b0;
+        address_open = 1'b0;
+        data_open    = 1'b0;
+        awvalid <= 1'b0;
+        wvalid  <= 1'b0;
+      end else if (write_open && !address_open && !data_open) begin
+        write_result[write_number] = 1'b1;
+        write_open = 1'b0;
+        write_gap  = (write_queue.size() > 0) ? write_queue[0].gap : 0;
+      end
+      if (!write_open && write_queue.size() > 0 && due(write_queue[0].queued)) begin
+        if (write_gap > 0) begin
+          write_gap--;
+        end else begin
+          request      = write_queue.pop_front();
+          write_number = request.number;
+          write_open   = 1'b1;
+          address_open = 1'b1;
+          data_open    = 1'b1;
+          awaddr  <= request.address;
+          awvalid <= 1'b1;
+          wdata   <= request.data;
+          wstrb   <= request.strobe;
+          wvalid  <= 1'b1;
+        end
+      end
+
+      // read channel
+      if (read_open && arready_seen) begin
+        read_result[read_number] = 1'b1;
+        read_open = 1'b0;
+        read_gap  = (read_queue.size() > 0) ? read_queue[0].gap : 0;
+        arvalid <= 1'b0;
+      end else if (read_open && due(withdraw_read)) begin
+        read_result[read_number] = 1'b0;
+        read_open = 1'b0;
+        arvalid <= 1'b0;
+      end
+      if (!read_open && read_queue.size() > 0 && due(read_queue[0].queued)) begin
+        if (read_gap > 0) begin
+          read_gap--;
+        end else begin
+          request     = read_queue.pop_front();
+          read_number = request.number;
+          read_open   = 1'b1;
+          araddr  <= request.address;
+          arvalid <= 1'b1;
+        end
       end
     end
-    taken = 1'b1;
+    withdraw_write = -1.0;
+    withdraw_read  = -1.0;
+    -> edge_done;
+  end
+
+  task automatic lite_edge();
+    @(edge_done);
+  endtask
+
+  function automatic int queue_write(logic [15:0] address, logic [31:0] data, logic [3:0] strobe, int gap);
+    request_t request;
+    requests++;
+    request.number  = requests;
+    request.queued  = $realtime;
+    request.gap     = gap;
+    request.address = address;
+    request.data    = data;
+    request.strobe  = strobe;
+    write_queue.push_back(request);
+    return request.number;
+  endfunction
+
+  function automatic int queue_read(logic [15:0] address, int gap);
+    request_t request;
+    requests++;
+    request.number  = requests;
+    request.queued  = $realtime;
+    request.gap     = gap;
+    request.address = address;
+    request.data    = '0;
+    request.strobe  = '0;
+    read_queue.push_back(request);
+    return request.number;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // one write: address and data together, then its response
+  // ------------------------------------------------------------------------
+  task automatic await_write(input int number, input logic [15:0] address, output bit taken);
+    int waited = 0;
+    while (!write_result.exists(number)) begin
+      lite_edge();
+      waited++;
+      if (waited == RESPONSE_TIMEOUT) begin
+        flag($sformatf("write to %h not taken", address));
+        withdraw_write = $realtime;
+      end
+    end
+    taken = write_result[number];
+    write_result.delete(number);
   endtask
 
   task automatic await_write_response(output logic [1:0] response, output bit done);
     int waited = 0;
     done = 1'b0;
     while (write_responses.size() == 0) begin
-      @(posedge lite_clk);
+      lite_edge();
       if (!lite_rst_n) return;
       waited++;
       if (waited > RESPONSE_TIMEOUT) return;
@@ -180,7 +309,7 @@ module axil_master (
     bit taken;
     response = 2'bxx;
     done     = 1'b0;
-    issue_write(address, data, strobe, taken);
+    await_write(queue_write(address, data, strobe, 0), address, taken);
     if (!taken) return;
     await_write_response(response, done);
   endtask
@@ -189,13 +318,17 @@ module axil_master (
   // register cycles after the last was taken (none: the full rate)
   task automatic write_burst(input logic [15:0] addresses [$], input logic [31:0] data [$],
                              input int spacing, output logic [1:0] responses [$], output bit done);
+    int numbers [$];
     bit taken;
     responses.delete();
     done = 1'b0;
-    foreach (addresses[i]) begin
-      if (i > 0) repeat (spacing) @(posedge lite_clk);
-      issue_write(addresses[i], data[i], 4'hF, taken);
-      if (!taken) return;
+    foreach (addresses[i]) numbers.push_back(queue_write(addresses[i], data[i], 4'hF, (i > 0) ? spacing : 0));
+    foreach (numbers[i]) begin
+      await_write(numbers[i], addresses[i], taken);
+      if (!taken) begin
+        for (int k = i + 1; k < numbers.size(); k++) await_write(numbers[k], addresses[k], taken);
+        return;
+      end
     end
     foreach (addresses[i]) begin
       logic [1:0] response;
@@ -208,43 +341,72 @@ module axil_master (
   endtask
 
   // ------------------------------------------------------------------------
-  // one read
+  // reads
   // ------------------------------------------------------------------------
-  task automatic read(input logic [15:0] address, output logic [31:0] data,
-                      output logic [1:0] response, output bit done);
+  task automatic await_read(input int number, input logic [15:0] address, output bit taken);
     int waited = 0;
-    done     = 1'b0;
-    data     = 'x;
-    response = 2'bxx;
-    @(negedge clk);
-    araddr  = address;
-    arvalid = 1'b1;
-    forever begin
-      @(posedge lite_clk);
-      if (!lite_rst_n) begin
-        @(negedge clk);
-        arvalid = 1'b0;
-        return;
-      end
-      if (arready_seen) break;
+    while (!read_result.exists(number)) begin
+      lite_edge();
       waited++;
-      if (waited > RESPONSE_TIMEOUT) begin
+      if (waited == RESPONSE_TIMEOUT) begin
         flag($sformatf("read of %h not taken", address));
-        @(negedge clk);
-        arvalid = 1'b0;
-        return;
+        withdraw_read = $realtime;
       end
     end
-    @(negedge clk);
-    arvalid = 1'b0;
-    waited  = 0;
+    taken = read_result[number];
+    read_result.delete(number);
+  endtask
+
+  task automatic await_read_response(output logic [31:0] data, output logic [1:0] response, output bit done);
+    int waited = 0;
+    done = 1'b0;
     while (read_responses.size() == 0) begin
-      @(posedge lite_clk);
+      lite_edge();
       if (!lite_rst_n) return;
       waited++;
       if (waited > RESPONSE_TIMEOUT) return;
     end
     {response, data} = read_responses.pop_front();
+    done = 1'b1;
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data,
+                      output logic [1:0] response, output bit done);
+    bit taken;
+    done     = 1'b0;
+    data     = 'x;
+    response = 2'bxx;
+    await_read(queue_read(address, 0), address, taken);
+    if (!taken) return;
+    await_read_response(data, response, done);
+  endtask
+
+  // reads without waiting for data, each presented the given number of
+  // register cycles after the last was taken (none: the full rate)
+  task automatic read_burst(input logic [15:0] addresses [$], input int spacing, output logic [31:0] data [$],
+                            output logic [1:0] responses [$], output bit done);
+    int numbers [$];
+    bit taken;
+    data.delete();
+    responses.delete();
+    done = 1'b0;
+    foreach (addresses[i]) numbers.push_back(queue_read(addresses[i], (i > 0) ? spacing : 0));
+    foreach (numbers[i]) begin
+      await_read(numbers[i], addresses[i], taken);
+      if (!taken) begin
+        for (int k = i + 1; k < numbers.size(); k++) await_read(numbers[k], addresses[k], taken);
+        return;
+      end
+    end
+    foreach (addresses[i]) begin
+      logic [31:0] value;
+      logic [1:0]  response;
+      bit          answered;
+      await_read_response(value, response, answered);
+      if (!answered) return;
+      data.push_back(value);
+      responses.push_back(response);
+    end
     done = 1'b1;
   endtask
 

@@ -418,6 +418,28 @@ module bvh_refit_tb;
           fail($sformatf("back-to-back write %0d to %h answered %b", i, addresses[i], responses[i]));
     endtask
 
+    // full_rate: each read presented in the cycle after the last was taken
+    task automatic reg_read_burst(logic [15:0] addresses [$], logic [31:0] expected [$], bit full_rate,
+                                  string what);
+      logic [31:0] data [$];
+      logic [1:0]  responses [$];
+      bit          done;
+      lite_take();
+      u_lite.read_burst(addresses, full_rate ? 0 : 1, data, responses, done);
+      lite_owned = 1'b0;
+      check_read_burst(addresses, expected, data, responses, done, what);
+    endtask
+
+    function automatic void check_read_burst(logic [15:0] addresses [$], logic [31:0] expected [$],
+                                             logic [31:0] data [$], logic [1:0] responses [$], bit done,
+                                             string what);
+      if (!done) fail($sformatf("%s: %0d of %0d reads answered", what, data.size(), addresses.size()));
+      foreach (data[i])
+        if (responses[i] !== OKAY || data[i] !== expected[i])
+          fail($sformatf("%s: read %0d of %h answered %b with %h, expected OKAY with %h", what, i, addresses[i],
+                         responses[i], data[i], expected[i]));
+    endfunction
+
     task automatic reg_read(logic [15:0] address, output logic [31:0] data, input logic [1:0] expected = OKAY);
       logic [1:0] response;
       bit         done;
@@ -1027,6 +1049,33 @@ module bvh_refit_tb;
       return scene;
     endfunction
 
+    // One-triangle leaves in the five other slices, four under each parent
+    // in the target slice, sent to the slices in turn. Their completions
+    // reach the hub about once a cycle, twice as fast as the target's node
+    // update takes arrivals, so every source waits at the target's output
+    // and the arbiter meets every order of last winner and waiting sources.
+    function automatic refit_scene build_convergence(int unsigned scene_seed, int target);
+      refit_scene scene = new(scene_seed, 1'b1);
+      int         leaves [$];
+      int         parents [$];
+      for (int k = 0; k < 100; k++) begin
+        int leaf = scene.allocate((target + 1 + k % 5) % SLICE_COUNT);
+        scene.count_of[leaf] = 1;
+        leaves.push_back(leaf);
+      end
+      for (int p = 0; p < 25; p++) begin
+        int parent = scene.allocate(target);
+        scene.count_of[parent] = 4;
+        for (int c = 0; c < 4; c++) scene.link(leaves[4 * p + c], parent, c);
+        parents.push_back(parent);
+      end
+      void'(scene.build_tree(parents, PLACE_FIXED, target, 1'b0));
+      scene.commit_all();
+      for (int s = 0; s < SLICE_COUNT; s++) scene.plan(s, 60, 9);
+      foreach (leaves[k]) scene.add_triangle(leaves[k], WANT_ANY, WANT_ANY, WANT_ANY, 0);
+      return scene;
+    endfunction
+
     task automatic test_passes();
       refit_scene scene;
       power_up();
@@ -1051,6 +1100,15 @@ module bvh_refit_tb;
       configure(scene, 40'h00_4000_0000, 40'h00_9000_0000);
       run_pass(scene);
       end_case();
+
+      for (int target = 0; target < SLICE_COUNT; target++) begin
+        begin_case($sformatf("completions_converging_on_slice_%0d", target));
+        scene = build_convergence(32'd33 + target, target);
+        configure(scene, 40'h00_4000_0000, 40'h00_A000_0000);
+        start_pass(scene);
+        finish_pass(scene, 1'b1, 20_000);
+        end_case();
+      end
     endtask
 
     // ==========================================================================
@@ -1182,6 +1240,44 @@ module bvh_refit_tb;
       pass_tag = next_tag(pass_tag);
       queue_stream(scene);
       finish_pass(scene);
+      end_case();
+
+      // reads back to back, alone and beside topology writes of unused nodes
+      begin_case("full_rate_reads");
+      begin
+        logic [15:0] reads [$] = '{STATUS, PASS_TAG, VBASE_LO, VBASE_HI, RBASE_LO, RBASE_HI};
+        logic [31:0] wanted [$] = '{32'h2, {20'd0, pass_tag}, vbase[31:0], {24'd0, vbase[39:32]}, rbase[31:0],
+                                    {24'd0, rbase[39:32]}};
+        logic [15:0] writes [$];
+        logic [31:0] topology [$];
+        logic [31:0] data [$];
+        logic [1:0]  read_responses [$];
+        logic [1:0]  write_responses [$];
+        bit          reads_done;
+        bit          writes_done;
+        for (int k = 0; k < 6; k++) begin
+          reads.push_back(ROOT_MIN_X + 16'(4 * k));
+          wanted.push_back(scene.model.root_box[32*k +: 32]);
+        end
+        reg_read_burst(reads, wanted, 1'b1, "reads at the full rate");
+        reg_read_burst(reads, wanted, 1'b0, "reads a cycle apart");
+        foreach (scene.used[node])
+          if (!scene.used[node] && node / 256 < SLICE_COUNT && writes.size() < 12) begin
+            writes.push_back(TOPO + 16'(node * 4));
+            topology.push_back(32'd0);
+          end
+        lite_take();
+        fork
+          u_lite.write_burst(writes, topology, 0, write_responses, writes_done);
+          u_lite.read_burst(reads, 0, data, read_responses, reads_done);
+        join
+        lite_owned = 1'b0;
+        check_read_burst(reads, wanted, data, read_responses, reads_done, "reads beside writes");
+        if (!writes_done) fail($sformatf("writes beside reads: %0d of %0d answered", write_responses.size(),
+                                         writes.size()));
+        foreach (write_responses[i])
+          if (write_responses[i] !== OKAY) fail($sformatf("write %0d beside reads answered %b", i, write_responses[i]));
+      end
       end_case();
 
       recover();

@@ -210,6 +210,21 @@ package refit_scene_pkg;
       return {random_float(), random_float(), random_float()};
     endfunction
 
+    // A value of the same sign whose magnitude agrees with the held one in the
+    // byte groups above the decisive group, is larger or smaller there, and
+    // moves the other way in every group below it. Bits [30:24] form the top
+    // group. The held groups must lie 8 or more from either end.
+    function logic [31:0] group_pattern(logic [31:0] held, int decisive, bit larger);
+      logic [31:0] value = held;
+      for (int group = 0; group <= decisive; group++) begin
+        logic [7:0] step = 8'(random.range(1, 8));
+        bit         up   = (group == decisive) ? larger : !larger;
+        if (group == 3) value[30:24] = up ? value[30:24] + step[6:0] : value[30:24] - step[6:0];
+        else value[8*group +: 8] = up ? value[8*group +: 8] + step : value[8*group +: 8] - step;
+      end
+      return value;
+    endfunction
+
     function void move_vertices();
       foreach (model.vertices[index]) model.vertices[index] = random_position();
     endfunction

@@ -151,6 +151,7 @@ module refit_slice_tb;
   int           leaf_wait        = 0;
   longint       first_leaf_cycle = -1;
   longint       last_leaf_cycle  = -1;
+  int           credits_returned = 0;
 
   always @(posedge clk) begin
     leaf_valid <= 1'b0;
@@ -160,6 +161,7 @@ module refit_slice_tb;
     end else begin
       if (leaf_credit === 1'b1) begin
         leaf_credits++;
+        credits_returned++;
         if (leaf_credits > 4) fail("leaf credit returned that was never taken");
       end
       if (leaf_wait > 0) begin
@@ -333,12 +335,14 @@ module refit_slice_tb;
     longint      due;
   } miss_t;
 
-  int    fill_latency    = 40;
-  int    fill_jitter     = 0;
-  int    miss_stall      = 0;
-  miss_t misses_open [$];
-  miss_t miss_log [$];
-  scene_random memory_random = new(32'h0000_F111);
+  int          fill_latency    = 40;
+  int          fill_jitter     = 0;
+  int          miss_stall      = 0;
+  bit          hold_fills      = 1'b0;
+  longint      last_miss_cycle = 0;
+  miss_t       misses_open [$];
+  miss_t       miss_log [$];
+  scene_random memory_random   = new(32'h0000_F111);
 
   always @(posedge clk) begin
     fill_valid <= 1'b0;
@@ -356,9 +360,10 @@ module refit_slice_tb;
         miss.due   = cycle + fill_latency - 1 + (fill_jitter > 0 ? memory_random.below(fill_jitter + 1) : 0);
         misses_open.push_back(miss);
         miss_log.push_back(miss);
+        last_miss_cycle = cycle;
       end
       miss_ready <= !(miss_stall > 0 && memory_random.chance(miss_stall));
-      begin
+      if (!hold_fills) begin
         automatic int pick = -1;
         foreach (misses_open[i])
           if (misses_open[i].due <= cycle && (pick < 0 || misses_open[i].due < misses_open[pick].due)) pick = i;
@@ -632,6 +637,72 @@ module refit_slice_tb;
     return result;
   endfunction
 
+  // Twenty leaves of two point triangles, the first of which misses and the
+  // second hits on a line that a warm-up triangle filled. Each axis of the
+  // second point follows one of twenty cases against the first: the sixteen
+  // of group_pattern (both signs, every decisive group, larger and smaller),
+  // a sign change, and the two zeros. Both the minimum and the maximum of the
+  // axis take that compare, and nothing after it can hide its outcome.
+  // Forwarded: the second triangle waits behind the first one's misses and
+  // follows it into the node update at once, so its compare takes the union
+  // from the result register. Otherwise it comes later and takes it from the
+  // node memory.
+  function automatic refit_scene build_group_scene(int unsigned scene_seed, bit forwarded);
+    refit_scene  result = new(scene_seed, 1'b1);
+    logic [31:0] index [20][2][3];
+    int          leaves [20];
+    int          warm [5];
+    int          top [$];
+    int          line = 0;
+
+    for (int k = 0; k < 20; k++) begin
+      logic [95:0] point [2];
+      for (int axis = 0; axis < 3; axis++) begin
+        int          number = (k + 7 * axis) % 20;
+        logic [31:0] base;
+        logic [31:0] value;
+        base[31]    = (number >= 8 && number < 16) || number == 17;
+        base[30:24] = 7'(result.random.range(8'h30, 8'h4F));
+        for (int group = 0; group < 3; group++) base[8*group +: 8] = 8'(result.random.range(8'h40, 8'hBF));
+        if (number < 16) begin
+          value = result.group_pattern(base, (number / 2) % 4, number % 2);
+        end else if (number < 18) begin
+          value = base ^ 32'h8000_0000;
+        end else begin
+          base  = (number == 18) ? 32'h0000_0000 : 32'h8000_0000;
+          value = base ^ 32'h8000_0000;
+        end
+        point[0][32*axis +: 32] = base;
+        point[1][32*axis +: 32] = value;
+      end
+      for (int j = 0; j < 2; j++)
+        for (int v = 0; v < 3; v++) begin
+          index[k][j][v] = 32'h00A5_0000 + line;
+          result.model.vertices[index[k][j][v]] = point[j];
+          line++;
+        end
+      leaves[k] = result.allocate(OWN);
+      result.count_of[leaves[k]] = 2;
+      top.push_back(leaves[k]);
+    end
+
+    // warm-up of the second triangles' lines
+    foreach (warm[w]) begin
+      warm[w] = result.allocate(OWN);
+      result.count_of[warm[w]] = 4;
+      top.push_back(warm[w]);
+    end
+    for (int k = 0; k < 20; k++) result.add_raw(warm[k / 4], index[k][1][0], index[k][1][1], index[k][1][2], 0);
+    void'(result.build_tree(top, PLACE_FIXED, OWN, 1'b0));
+    result.commit_all();
+
+    for (int k = 0; k < 20; k++) begin
+      result.add_raw(leaves[k], index[k][0][0], index[k][0][1], index[k][0][2], (k == 0) ? 150 : 30);
+      result.add_raw(leaves[k], index[k][1][0], index[k][1][1], index[k][1][2], forwarded ? 0 : 60);
+    end
+    return result;
+  endfunction
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -716,6 +787,18 @@ module refit_slice_tb;
     inbound_gap_percent = 0;
     record_delay_max = 1;
     end_case();
+
+    begin_case("byte_groups_forwarded");
+    scene = build_group_scene(32'd24, 1'b1);
+    load_meta(scene);
+    run_pass(12'd11);
+    end_case();
+
+    begin_case("byte_groups_stored");
+    scene = build_group_scene(32'd25, 1'b0);
+    load_meta(scene);
+    run_pass(12'd12);
+    end_case();
   endtask
 
   task automatic test_pending();
@@ -758,6 +841,31 @@ module refit_slice_tb;
       finish_pass(1'b1);
       end_case();
     end
+
+    // With every fill held the miss queue fills up. A triangle takes its queue
+    // entry at its first lookup, so its other two go on, and every triangle
+    // that has left the leaf queue has issued all three of its reads.
+    begin_case("fills_held_miss_queue_full");
+    scene = build_slice_scene(32'd36, 30, 1, 0, 3, 0, 1'b1);
+    load_meta(scene);
+    hold_fills = 1'b1;
+    begin
+      int     credits_from = credits_returned;
+      longint held_from    = cycle;
+      start_pass(12'd23);
+      while (cycle - last_miss_cycle < 200 || last_miss_cycle < held_from) begin
+        @(posedge clk);
+        if (cycle - held_from > 20_000) break;
+      end
+      $display("fills held: %0d triangles left the leaf queue, %0d reads issued",
+               credits_returned - credits_from, pass_misses());
+      if (credits_returned == credits_from || pass_misses() != 3 * (credits_returned - credits_from))
+        fail($sformatf("fills held: %0d reads for %0d triangles out of the leaf queue, all lookups missing",
+                       pass_misses(), credits_returned - credits_from));
+    end
+    hold_fills = 1'b0;
+    finish_pass(1'b1);
+    end_case();
 
     begin_case("pending_completions_slow_credits");
     completion_delay_min = 20;
