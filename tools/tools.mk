@@ -32,3 +32,8 @@ PROVE := tools/prove.sh
 # Simulation
 # ---------------------------------------------------------------------------
 SIMULATE := poppy sim --threads 4
+
+# The same simulator with the design's assertions left out, for runs from an
+# unknown state, in which a registered reset is still unknown at the first
+# edge and so does not disable them.
+SIMULATE_NO_ASSERT := $(SIMULATE) --no-assert
