@@ -1,5 +1,5 @@
 # ===========================================================================
-# flow_top.mk : top floorplan, grid, pins and placement
+# flow_top.mk : top layout stages and sign-off
 # ===========================================================================
 # The slice's abstract and timing view come from the slice's own layout. The
 # top is placed without the timing view until that exists, and its placement
@@ -8,9 +8,11 @@ TOP_SLICE_LEF ?= $(SLICE_BUILD)/refit_slice.lef
 TOP_SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/refit_slice_slow.lib)
 TOP_LAYOUT    := flow/platform.tcl flow/bvh_refit/settings.tcl constraints/bvh_refit.func.sdc \
                  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
-TOP_VIEWS      = SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+TOP_VIEWS      = SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_VIEWS=$(SLICE_BUILD)/refit_slice \
+                 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
-.PHONY: floorplan-top place-top picture-top
+.PHONY: floorplan-top place-top picture-top cts-top grt-top route-top gds-top picture-routed-top \
+        clock-slew-top clock-slew-top-fault timing-top signoff-top
 
 floorplan-top: $(TOP_BUILD)/2_3_pdn.odb
 place-top: $(TOP_BUILD)/3_place.odb
@@ -19,7 +21,8 @@ picture-top: $(TOP_BUILD)/bvh_refit_placed.png
 # ---------------------------------------------------------------------------
 # Floorplan, pins and power grid
 # ---------------------------------------------------------------------------
-$(TOP_BUILD)/2_1_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_LAYOUT) flow/bvh_refit/floorplan.tcl FORCE
+$(TOP_BUILD)/2_1_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_LAYOUT) flow/bvh_refit/floorplan.tcl \
+                                  flow/bvh_refit/scan_swap.tcl FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/2_1_floorplan.odb $(TOP_BUILD)/2_1_floorplan.def &: $(TOP_BUILD)/2_1_floorplan.stamp
@@ -42,7 +45,7 @@ $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/2_3_pdn.def &: $(TOP_BUILD)/2_3_pdn.stamp
 # Placement
 # ---------------------------------------------------------------------------
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_3_pdn.odb $(TOP_LAYOUT) $(LAYOUT_HOOKS) flow/bvh_refit/place.tcl \
-                            flow/bvh_refit/band.tcl FORCE
+                            flow/bvh_refit/band.tcl flow/bvh_refit/scan_stitch.tcl FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def &: $(TOP_BUILD)/3_place.stamp
@@ -60,3 +63,95 @@ $(TOP_BUILD)/bvh_refit_placed.png: $(TOP_BUILD)/picture.stamp
 	$(call run_logged,$(TOP_BUILD)/logs/picture.log,\
 	  QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_LEF) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/bvh_refit/picture.tcl)
+
+# ---------------------------------------------------------------------------
+# Clock trees and routing
+# ---------------------------------------------------------------------------
+TOP_TIMING := $(TOP_LAYOUT) constraints/bvh_refit.shift.sdc flow/bvh_refit/scenes.tcl $(LAYOUT_HOOKS) \
+              $(SLICE_BUILD)/refit_slice_fast.lib
+
+cts-top: $(TOP_BUILD)/4_cts.odb
+grt-top: $(TOP_BUILD)/5_1_grt.odb
+route-top: $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/4_cts.stamp: $(TOP_BUILD)/3_place.odb $(TOP_TIMING) flow/bvh_refit/cts.tcl FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_BUILD)/4_cts.stamp
+	$(call run_logged,$(TOP_BUILD)/logs/4_cts.log,$(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/cts.tcl)
+	@cat $(TOP_BUILD)/reports/4_cts_slack.rpt
+
+$(TOP_BUILD)/5_1_grt.stamp: $(TOP_BUILD)/4_cts.odb $(TOP_TIMING) flow/bvh_refit/global_route.tcl FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.guide &: $(TOP_BUILD)/5_1_grt.stamp
+	$(call run_logged,$(TOP_BUILD)/logs/5_1_grt.log,$(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/global_route.tcl)
+	@grep -E 'GRT-9038|GRT-9011' $(TOP_BUILD)/logs/5_1_grt.log || true
+	@cat $(TOP_BUILD)/reports/5_1_slack.rpt
+
+$(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb $(TOP_TIMING) flow/bvh_refit/route.tcl FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
+	$(call run_logged,$(TOP_BUILD)/logs/5_2_route.log,$(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/route.tcl)
+	@grep -E '^repair on extracted' $(TOP_BUILD)/logs/5_2_route.log
+	@grep -E '^Violations left|Number of violations = ' $(TOP_BUILD)/logs/5_2_route.log | tail -1
+
+# ---------------------------------------------------------------------------
+# Fill, final database and GDS
+# ---------------------------------------------------------------------------
+# The GDS holds the top's own cells and wires, the six slices' GDS and the
+# kit's cells.
+gds-top: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_2_route.odb $(TOP_TIMING) $(SLICE_BUILD)/6_final.gds \
+                            flow/bvh_refit/finish.tcl flow/bvh_refit/stream.py FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef &: \
+    $(TOP_BUILD)/6_final.stamp
+	$(call run_logged,$(TOP_BUILD)/logs/6_final.log,\
+	  SLICE_GDS=$(SLICE_BUILD)/6_final.gds $(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/finish.tcl)
+	@cat $(TOP_BUILD)/reports/6_final_slack.rpt $(TOP_BUILD)/reports/6_final_summary.rpt
+
+# ---------------------------------------------------------------------------
+# Picture of the routed top
+# ---------------------------------------------------------------------------
+picture-routed-top: $(TOP_BUILD)/bvh_refit_routed.png
+
+$(TOP_BUILD)/bvh_refit_routed.png: $(TOP_BUILD)/6_final.def $(TOP_SLICE_LEF) flow/bvh_refit/picture_routed.tcl
+	$(call run_logged,$(TOP_BUILD)/logs/picture_routed.log,\
+	  QT_QPA_PLATFORM=offscreen SLICE_LEF=$(TOP_SLICE_LEF) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/bvh_refit/picture_routed.tcl)
+
+# ---------------------------------------------------------------------------
+# Clock slew on the final layout
+# ---------------------------------------------------------------------------
+# The limit is the specification's clock transition, at every mode and corner.
+# The check must fail on the same layout against a limit of 10 ps.
+TOP_CLOCK_SLEW_CHECK = for mode in func shift; do for corner in slow typical fast; do \
+	  CHECK_DATABASE=$(TOP_BUILD)/6_final.odb CHECK_SPEF=$(TOP_BUILD)/6_final.spef \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIMIT=$(1) SLICE_VIEWS=$(SLICE_BUILD)/refit_slice \
+	  $(LAYOUT) flow/bvh_refit/check_clock_slew.tcl > $(TOP_BUILD)/logs/clock_slew_$${mode}_$${corner}.log 2>&1 \
+	  || status=1; grep -E '^(PASS|FAIL)' $(TOP_BUILD)/logs/clock_slew_$${mode}_$${corner}.log || status=1; \
+	done; done; exit $${status:-0}
+
+clock-slew-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+	$(call TOP_CLOCK_SLEW_CHECK,$(CLOCK_SLEW_LIMIT))
+
+clock-slew-top-fault: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+	! ( $(call TOP_CLOCK_SLEW_CHECK,10) )
+
+# ---------------------------------------------------------------------------
+# Top sign-off
+# ---------------------------------------------------------------------------
+# One whole run at a time; timing-top is the short check between layouts.
+timing-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
+	signoff run signoff/bvh_refit.toml --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff-timing-top
+
+# The clock slew check runs whatever the verdict, and either failing fails.
+signoff-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/bvh_refit.toml -j $(THREADS) --out $(BUILD)/signoff-top || status=$$?; \
+	$(MAKE) clock-slew-top || status=1; \
+	exit $$status

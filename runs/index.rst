@@ -13,16 +13,24 @@ the worst slack of both modes from the sign-off command's own extraction,
 setup at SS and hold at FF. Utilisation counts cells, taps and macros over
 the core. A dash means that the stage did not produce the figure. A commit
 marked with an asterisk holds the final form of scripts that the run used in an
-earlier, uncommitted form.
+earlier, uncommitted form. Top runs before the clock tree use the flow's
+own timer at placement, before timing repair. The DRC count of run 11 is
+the V6 spacing rule that stock blocks do not break; the overflow of runs 10
+and 11 is the global route's last figure, which detailed routing cleared
+with no router marker.
 
-===  ===========  ========  ===========  =======  ========  ======  ========  =====  =======  ================================
-Run  Level        Commit    Stage        WNS ps   TNS ps    Hold    Overflow  DRC    Util %   Record
-===  ===========  ========  ===========  =======  ========  ======  ========  =====  =======  ================================
-1    refit_slice  67fc337   placement    +64.8    0         \-      \-        \-     60.6     queue depth 16 (run 2)
-2    refit_slice  d4929f9   placement    +79.9    0         \-      \-        \-     61.0     ``queue_depth.rst``
-3    refit_slice  6efce00*  route        \-       \-        \-      0         2      62.9     ``slice_stacked_macros.rst``
-4    refit_slice  6efce00*  GDS          +47.8    0         +0.7    0         0      62.2     ``slice_routed_hold.rst``
-5    refit_slice  6efce00*  sign-off     +53.0    0         +11.0   0         0      62.9     ``slice_gated_sram_clock.rst``
-6    refit_slice  6efce00   sign-off     +53.9    0         +11.2   0         0      62.5     ``slice_signoff.rst``
-7    refit_slice  8041806   sign-off     +53.9    0         +11.2   0         0      62.5     ``slice_signoff_pass.rst``
-===  ===========  ========  ===========  =======  ========  ======  ========  =====  =======  ================================
+===  ===========  ========  ===========  =======  ========  ======  ========  ======  =======  ================================
+Run  Level        Commit    Stage        WNS ps   TNS ps    Hold    Overflow  DRC     Util %   Record
+===  ===========  ========  ===========  =======  ========  ======  ========  ======  =======  ================================
+1    refit_slice  67fc337   placement    +64.8    0         \-      \-        \-      60.6     queue depth 16 (run 2)
+2    refit_slice  d4929f9   placement    +79.9    0         \-      \-        \-      61.0     ``queue_depth.rst``
+3    refit_slice  6efce00*  route        \-       \-        \-      0         2       62.9     ``slice_stacked_macros.rst``
+4    refit_slice  6efce00*  GDS          +47.8    0         +0.7    0         0       62.2     ``slice_routed_hold.rst``
+5    refit_slice  6efce00*  sign-off     +53.0    0         +11.0   0         0       62.9     ``slice_gated_sram_clock.rst``
+6    refit_slice  6efce00   sign-off     +53.9    0         +11.2   0         0       62.5     ``slice_signoff.rst``
+7    refit_slice  8041806   sign-off     +53.9    0         +11.2   0         0       62.5     ``slice_signoff_pass.rst``
+8    bvh_refit    8041806   placement    -23.1    -23       \-      \-        \-      55.9     before top scan (this table)
+9    bvh_refit    b4bfb4b*  placement    -83.1    -1,904    +20.9   \-        \-      57.2     ``top_lite_scan_chain.rst``
+10   bvh_refit    b4bfb4b*  GRT          \-       \-        \-      68        \-      57.2     ``top_lite_clock.rst``
+11   bvh_refit    b4bfb4b*  sign-off     +74.7    0         +13.1   68        36,289  57.2     ``signoff/pending``
+===  ===========  ========  ===========  =======  ========  ======  ========  ======  =======  ================================

@@ -36,10 +36,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_band_pitch -offs
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
 
+# pdngen's default cuts break the kit's spacing rules on V6, in the stacks
+# from the rails, and between M8 and M9
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
-# pdngen's default cuts break the kit's spacing rules between M8 and M9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ---------------------------------------------------------------------------

@@ -56,9 +56,17 @@ set_io_pin_constraint -pin_names [get_ports {leaf_* irq_done}] -region bottom:$l
 # West and east edges
 # ---------------------------------------------------------------------------
 # AXI4-Lite, its reset and the scan inputs beside the register block, scan
-# outputs at the east end, all level with the band.
+# outputs at the east end, all level with the band. The lite_clk chain
+# holds the register block's flops alone, so its output stays on the west
+# edge: from there to the east edge takes about 860 ps of repeated wire,
+# against the 450 ps functional budget of every port.
+set lite_scan_out  "scan_out\[[expr {$first_top_chain + $core_scan_chains}]\]"
+set east_scan_outs [lmap port [get_ports scan_out*] {
+  expr {[get_full_name $port] eq $lite_scan_out ? [continue] : $port}
+}]
 set_io_pin_constraint -pin_names [get_ports {s_axil_* lite_rst_n scan_en scan_in*}] -region left:$band_span
-set_io_pin_constraint -pin_names [get_ports scan_out*]                              -region right:$band_span
+set_io_pin_constraint -pin_names [get_ports $lite_scan_out]                         -region left:$band_span
+set_io_pin_constraint -pin_names $east_scan_outs                                    -region right:$band_span
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical \
   -corner_avoidance $pin_corner_clearance -min_distance 2 -min_distance_in_tracks

@@ -35,6 +35,11 @@ foreach {layer adjustment} $layer_adjustments {
 # buffered below, on the placed cells.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+source flow/bvh_refit/scan_stitch.tcl
+
 # The groups guide global placement alone. The legalizer would keep every
 # other cell out of their boxes, the hub's own logic included, so they go
 # before it runs.

@@ -78,6 +78,13 @@ set clock_layers       M4-M7
 set layer_adjustments  {M2 0.30 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 
 # ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# chains 0 to 11 run through the slices
+set first_top_chain    12
+set core_scan_chains   3
+
+# ---------------------------------------------------------------------------
 # Band buffering
 # ---------------------------------------------------------------------------
 # Long band wires are cut for the next stepping's 110 ps data limit now,
@@ -86,3 +93,31 @@ set band_slew_target   110
 set repeater_spacing   120.0
 set repeater_lead      8.0
 set repeater_cell      BUFx6f_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# LVT buffers keep the insertion delay, and with it the 5% derate, short.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_skew_limit   30
+
+# delay cells at the lite_clk root, each worth about this much at SS (ps)
+set lite_delay_cell    BUFx4_ASAP7_75t_L
+set lite_delay_step    25
+set lite_delay_limit   12
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+set slew_margin        10
+set cap_margin         10
+set setup_margin       10
+set hold_margin        5
+set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
