@@ -33,6 +33,17 @@ signoff-function:
 	signoff run signoff/bvh_refit.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function-top
 
 # ---------------------------------------------------------------------------
+# Whole sign-off of every level, then the project's own checks
+# ---------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 test: lint latency latency-bad-limit flow-ci signoff-function
