@@ -12,7 +12,7 @@ TOP_FINAL   := $(CHECK_TOP)/6_final
 TOP_EXISTS   = $(wildcard $(TOP_FINAL).odb)
 
 # reports of the levels' whole sign-off runs
-SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff-slice-3/report.json
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff-slice/report.json
 TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff-top/report.json
 
 .PHONY: own-checks own-checks-fault targets-slice targets-top scan-shift-slice reset-fourstate \
@@ -137,7 +137,7 @@ $(SCAN_BUILD)/cut/refit_slice.v: $(SCAN_NETLIST) checks/scan_netlist.tcl
 	tclsh checks/scan_netlist.tcl $< $@ $(SCAN_CUT_FLOP)
 
 $(SCAN_BUILD)/%/clock_gates.sv: $(SCAN_BUILD)/%/refit_slice.v $(SCAN_GATE)
-	model=$$(basename $(SCAN_GATE) .sv); \
+	@model=$$(basename $(SCAN_GATE) .sv); \
 	for gate in $$(grep -o -E '^\s*ICG\S+' $< | sort -u); do \
 	  if [ $$gate != $$model ]; then sed "s/$$model/$$gate/g" $(SCAN_GATE); fi; \
 	done > $@
@@ -214,7 +214,7 @@ define run_checks
 	  else result=FAIL; status=1; fi; \
 	  printf '%-24s %s %5d s\n' $$check $$result $$(( $$(date +%s) - start )); \
 	  grep -v -E '^(make|mkdir|tclsh|verilator|yosys|for |model=|width=)' $(CHECKS_BUILD)/$$check.log \
-	    | grep -E '^(PASS|FAIL|REPORT|Error|chain|SCAN|FOURSTATE|not caught|  |[0-9]+ cycles|limit=)' \
+	    | grep -E '^(PASS|FAIL|REPORT|Error|chain|SCAN|FOURSTATE|cycle|not caught|  |[0-9]+ cycles|limit=)' \
 	    | sed 's/^/    /' || true; \
 	done; \
 	exit $$status
