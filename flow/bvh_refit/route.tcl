@@ -34,10 +34,8 @@ detailed_route -output_drc $reports/5_2_route_first_drc.rpt \
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
-# The lite_clk root is trimmed once more to the core tree, then limits and
-# hold are repaired on the extracted layout, and the nets that this touches
-# are routed again. The root's new cells take no parasitics until the next
-# extraction, which is close enough beside the port.
+# Limits and hold are repaired once more on the extracted layout, and the
+# nets that this touches are routed again.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_2_route.spef
 read_spef  $build/5_2_route.spef
@@ -58,7 +56,6 @@ proc net_shapes {block} {
 set before [net_shapes $block]
 
 global_route -start_incremental
-balance_lite_clock {}
 repair_electrical
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -63,10 +63,10 @@ proc report_scene_slacks {file_name} {
 
 # The tree builder does not wait for the core tree with the lite_clk tree,
 # whose clock is generated outside the unit. Delay cells are put in at the
-# lite_clk root, one at a time, until the register block's lite_clk
-# registers are clocked with the core_clk registers beside them at the slow
-# corner. Crossings between the two then need no hold cells. The script
-# given renews the parasitics after each cell.
+# lite_clk root, one at a time, until the lite_clk registers are clocked
+# with the mean of the core_clk registers at the slow corner. Crossings
+# between the two then need few hold cells. The script given renews the
+# parasitics after each cell.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -78,14 +78,9 @@ proc mean_arrival {pins} {
 proc balance_lite_clock {refresh} {
   set block     [ord::get_db_block]
   set lite_pins [all_registers -clock_pins -clock lite_clk]
-  set lite_x    [lmap pin $lite_pins {lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0}]
-  set west      [tcl::mathfunc::min {*}$lite_x]
-  set east      [tcl::mathfunc::max {*}$lite_x]
   set core_pins {}
   foreach pin [all_registers -clock_pins -clock core_clk] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set x    [lindex [$inst getLocation] 0]
-    if {![[$inst getMaster] isBlock] && $x >= $west && $x <= $east} {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend core_pins $pin
     }
   }
@@ -102,7 +97,7 @@ proc balance_lite_clock {refresh} {
     eval $refresh
     set gap [expr {[mean_arrival $core_pins] - [mean_arrival $lite_pins]}]
   }
-  puts [format "lite_clk balance: %d cells added at the root, %d core registers beside the block %.1f ps later" \
-    [llength $added] [llength $core_pins] $gap]
+  puts [format "lite_clk balance: %d cells added at the root, core registers %.1f ps later" \
+    [llength $added] $gap]
   set_dont_touch $added
 }
