@@ -31,6 +31,8 @@ Run  Level        Commit    Stage        WNS ps   TNS ps    Hold    Overflow  DR
 7    refit_slice  8041806   sign-off     +53.9    0         +11.2   0         0       62.5     ``slice_signoff_pass.rst``
 8    bvh_refit    8041806   placement    -23.1    -23       \-      \-        \-      55.9     before top scan (this table)
 9    bvh_refit    b4bfb4b*  placement    -83.1    -1,904    +20.9   \-        \-      57.2     ``top_lite_scan_chain.rst``
-10   bvh_refit    b4bfb4b*  GRT          \-       \-        \-      68        \-      57.2     ``top_lite_clock.rst``
-11   bvh_refit    b4bfb4b*  sign-off     +74.7    0         +13.1   68        36,289  57.2     ``signoff/pending``
+10   bvh_refit    b4bfb4b*  GRT          +23.2    0         +8.2    65        \-      57.2     ``top_lite_clock.rst``
+11   bvh_refit    b4bfb4b*  sign-off     +74.7    0         +13.1   68        36,289  57.2     ``top_signoff.rst``
+12   bvh_refit    27ac66d   GDS          +51.2    0         +12.2   69        \-      57.4     ``top_signoff.rst`` (hold cells 9.64%)
+13   bvh_refit    27ac66d   GDS          +51.3    0         +12.1   69        \-      57.4     ``top_signoff.rst`` (hold cells 9.62%)
 ===  ===========  ========  ===========  =======  ========  ======  ========  ======  =======  ================================

@@ -3,10 +3,10 @@
 .. ===========================================================================
 
 =========================================
-Run 9: First Clock Trees of the Top
+Run 10: First Clock Trees of the Top
 =========================================
 
-Run 9 builds the two clock trees of the top on the placement of run 8 and
+Run 10 builds the two clock trees of the top on the placement of run 9 and
 takes them through global route. The core tree feeds the top's registers and
 the six slice clock pins, which the tree builder treats as sinks with the
 insertion delay of the slice's timing view, and the slices were clocked
@@ -36,11 +36,11 @@ this run.
 Delay cells (``BUFx4_ASAP7_75t_L``, about 25 ps each at SS) are now put in
 at the ``lite_clk`` root, one at a time, until the register block's
 ``lite_clk`` registers are within half a cell of the core registers. In
-run 10 three cells were put in, and hold repair after the tree added 1,102
+run 11 three cells were put in, and hold repair after the tree added 1,102
 hold cells. The figures of the two runs are listed in the following table.
 
 ==========================  =============  =============
-Figure                      Run 9          Run 10
+Figure                      Run 10         Run 11
 ==========================  =============  =============
 Root delay cells            0              3
 Setup after the tree (SS)   -15.0 ps       -4.7 ps
@@ -50,4 +50,4 @@ Setup at global route (SS)  +23.2 ps       +43.6 ps
 Global route overflow       65             68
 ==========================  =============  =============
 
-Run 9 was not routed further.
+Run 10 was not routed further.

@@ -3,10 +3,10 @@
 .. ===========================================================================
 
 =========================================
-Run 8: Top Scan Chains at Placement
+Run 9: Top Scan Chains at Placement
 =========================================
 
-Run 8 places the top with its own flops swapped for scan flops after the
+Run 9 places the top with its own flops swapped for scan flops after the
 floorplan (9,667 flops) and stitched after global placement into chains 12
 to 14 (``core_clk``, 3,186 to 3,187 flops each) and chain 15 (``lite_clk``,
 107 flops). Chains 0 to 11 run through the six slices in the RTL. Floorplan,
@@ -45,5 +45,5 @@ The worst path after the move runs from the write master's beat pointer to
 ``m_axi_wdata`` through the select of 256 data bits, 83 ps short before any
 timing repair. The same RTL placed without scan flops had missed by 23 ps,
 so the scan flops' slower clock-to-output costs about 60 ps here. Timing
-repair after the clock tree closes it (run 10). No shift simulation of the
+repair after the clock tree closes it (run 11). No shift simulation of the
 top's chains was run.
