@@ -21,6 +21,7 @@ LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
 
 # sourced by the layout scripts after the design is read
 LAYOUT_HOOKS := tools/hooks.tcl
+TOP_LAYOUT_HOOKS := tools/hooks_top.tcl
 
 # ---------------------------------------------------------------------------
 # Equivalence
