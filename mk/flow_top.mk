@@ -9,7 +9,7 @@ TOP_SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/refit_slice_slow.lib)
 TOP_LAYOUT    := flow/platform.tcl flow/bvh_refit/settings.tcl constraints/bvh_refit.func.sdc \
                  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_VIEWS      = SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_VIEWS=$(SLICE_BUILD)/refit_slice \
-                 LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+                 LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS)
 
 .PHONY: floorplan-top place-top picture-top cts-top grt-top route-top gds-top picture-routed-top \
         clock-slew-top clock-slew-top-fault timing-top signoff-top
@@ -44,7 +44,7 @@ $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/2_3_pdn.def &: $(TOP_BUILD)/2_3_pdn.stamp
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-$(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_3_pdn.odb $(TOP_LAYOUT) $(LAYOUT_HOOKS) flow/bvh_refit/place.tcl \
+$(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/2_3_pdn.odb $(TOP_LAYOUT) $(TOP_LAYOUT_HOOKS) $(LAYOUT_HOOKS) flow/bvh_refit/place.tcl \
                             flow/bvh_refit/band.tcl flow/bvh_refit/scan_stitch.tcl FORCE
 	$(content_stamp)
 
@@ -67,7 +67,7 @@ $(TOP_BUILD)/bvh_refit_placed.png: $(TOP_BUILD)/picture.stamp
 # ---------------------------------------------------------------------------
 # Clock trees and routing
 # ---------------------------------------------------------------------------
-TOP_TIMING := $(TOP_LAYOUT) constraints/bvh_refit.shift.sdc flow/bvh_refit/scenes.tcl $(LAYOUT_HOOKS) \
+TOP_TIMING := $(TOP_LAYOUT) constraints/bvh_refit.shift.sdc flow/bvh_refit/scenes.tcl $(TOP_LAYOUT_HOOKS) $(LAYOUT_HOOKS) \
               $(SLICE_BUILD)/refit_slice_fast.lib
 
 cts-top: $(TOP_BUILD)/4_cts.odb
@@ -155,3 +155,17 @@ signoff-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
 	signoff run signoff/bvh_refit.toml -j $(THREADS) --out $(BUILD)/signoff-top || status=$$?; \
 	$(MAKE) clock-slew-top || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Static drop of the grid at the slices
+# ---------------------------------------------------------------------------
+# An estimate on the floorplan with each slice at its own sign-off power
+# (run 7), against the top's share of the drop.
+GRID_SLICE_MW   ?= 40.6
+GRID_DROP_LIMIT ?= 2.0
+
+grid-drop-top: $(TOP_BUILD)/2_3_pdn.def
+	$(call run_logged,$(TOP_BUILD)/logs/grid_drop.log,\
+	  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_MW=$(GRID_SLICE_MW) GRID_DROP_LIMIT=$(GRID_DROP_LIMIT) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/bvh_refit/grid_drop.tcl)
+	@grep -E '^(PASS|FAIL) grid drop' $(TOP_BUILD)/logs/grid_drop.log

@@ -50,7 +50,7 @@ repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring

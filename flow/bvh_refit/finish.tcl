@@ -50,8 +50,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef  $build/6_final.spef
 
-# reference pins chosen again on the extracted clock tree
-read_constraints
+# reference pins chosen again on the extracted clock tree, no repair margins
+read_constraints 0
 
 # ---------------------------------------------------------------------------
 # Timing, all modes and corners

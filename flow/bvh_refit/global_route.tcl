@@ -39,7 +39,7 @@ global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt

@@ -58,7 +58,7 @@ set before [net_shapes $block]
 global_route -start_incremental
 repair_electrical
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 

@@ -28,10 +28,20 @@ foreach mode {func shift} {
 
 # The scenes must stand before the constraints are read, since the port
 # budgets are measured on them once the tree is built. They are read again
-# whenever the wires change much, to measure the budgets anew.
-proc read_constraints {} {
-  foreach mode {func shift} {
+# whenever the wires change much, to measure the budgets anew. For repair
+# the inputs keep the extra hold margin of the settings; reports of the
+# final layout read the constraints as they are.
+proc read_constraints {{repair 1}} {
+  foreach mode {func shift} clock {core_clk scan_clk} {
     read_sdc -mode $mode constraints/bvh_refit.$mode.sdc
+    if {!$repair} {
+      continue
+    }
+    set_mode $mode
+    set inputs [get_ports {leaf_valid leaf_data[*] m_axi_arready m_axi_rid[*] m_axi_rdata[*] m_axi_rresp[*]
+                           m_axi_rlast m_axi_rvalid m_axi_awready m_axi_wready m_axi_bresp[*] m_axi_bvalid
+                           scan_in[*]}]
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::input_hold_margin}] $inputs
   }
   set_mode func
 }

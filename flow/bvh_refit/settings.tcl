@@ -54,14 +54,21 @@ set pin_corner_clearance  2.0
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
+# The slices draw nearly all of the unit's power, and the static drop at
+# their supply pins is set mostly by the M7 straps over them and by the
+# spans of M8 and M9 between straps: M7 over the slices at 5.4 um, M8 at
+# 10.8 um and M9 at 21.6 um, each 2.0 um wide (the widest that the kit
+# allows), took the drop at the slices from 4.1% to 1.1% of the supply with
+# the slices' power alone (runs/top_power_grid.rst). Signals stay on M7 and
+# below, so M8 and M9 carry the grid alone.
 set rail_width        0.018
 set m7_width          0.544
 set m7_band_pitch     21.600
-set m7_slice_pitch    10.800
-set m8_width          1.600
-set m8_pitch          21.600
-set m9_width          1.600
-set m9_pitch          43.200
+set m7_slice_pitch    5.400
+set m8_width          2.000
+set m8_pitch          10.800
+set m9_width          2.000
+set m9_pitch          21.600
 set m6_m7_cut_pitch   {0.078 0.078}
 set m8_m9_cut_pitch   {0.114 0.114}
 
@@ -114,8 +121,15 @@ set lite_delay_limit   12
 set slew_margin        10
 set cap_margin         10
 set setup_margin       10
-set hold_margin        5
+set hold_margin        10
+# Ports clocked by core_clk count from the mean arrival of the top's own
+# registers. Timed flat, the slices' earlier registers join that mean and
+# move it about 13 ps earlier at FF, so repair keeps this much more hold at
+# the inputs (runs/top_flat_timing.rst).
+set input_hold_margin  15
 set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# options that the router's hooks add to hold repair (none by default)
+set hold_repair_options {}
 
 # ---------------------------------------------------------------------------
 # Finish
