@@ -33,7 +33,8 @@ signoff-function:
 	signoff run signoff/bvh_refit.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function-top
 
 # ---------------------------------------------------------------------------
-# Whole sign-off of every level, then the project's own checks
+# Whole sign-off of every level, the project's own checks, then the
+# hand-off views of both levels
 # ---------------------------------------------------------------------------
 .PHONY: signoff
 signoff:
@@ -41,6 +42,7 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
