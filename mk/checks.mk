@@ -198,8 +198,8 @@ reset-fourstate-fault:
 # ---------------------------------------------------------------------------
 # The top's checks run once its final layout exists. Completion latency is
 # the testbench's own check, and latency-bad-limit its failing case.
-OWN_CHECKS = targets-slice $(if $(TOP_EXISTS),targets-top) scan-shift-slice reset-fourstate latency
-OWN_FAULTS = targets-slice-fault $(if $(TOP_EXISTS),targets-top-fault) scan-shift-slice-fault \
+OWN_CHECKS = targets-slice $(if $(TOP_EXISTS),targets-top flat-timing) scan-shift-slice reset-fourstate latency
+OWN_FAULTS = targets-slice-fault $(if $(TOP_EXISTS),targets-top-fault flat-timing-fault) scan-shift-slice-fault \
              reset-fourstate-fault latency-bad-limit
 
 # $(call run_checks,TARGETS) runs each target into its log, then lists the

@@ -35,4 +35,6 @@ Run  Level        Commit    Stage        WNS ps   TNS ps    Hold    Overflow  DR
 11   bvh_refit    b4bfb4b*  sign-off     +74.7    0         +13.1   68        36,289  57.2     ``top_signoff.rst``
 12   bvh_refit    27ac66d   GDS          +51.2    0         +12.2   69        \-      57.4     ``top_signoff.rst`` (hold cells 9.64%)
 13   bvh_refit    27ac66d   GDS          +51.3    0         +12.1   69        \-      57.4     ``top_signoff.rst`` (hold cells 9.62%)
+14   bvh_refit    e631e0a   GDS          +53.9    0         +5.0    906       \-      57.0     ``top_hold_repair.rst`` (hold cells 1.43%)
+15   bvh_refit    e631e0a   GDS          +72.5    0         +10.0   349       \-      57.1     ``top_hold_repair.rst`` (hold cells 2.48%)
 ===  ===========  ========  ===========  =======  ========  ======  ========  ======  =======  ================================
