@@ -198,9 +198,10 @@ reset-fourstate-fault:
 # ---------------------------------------------------------------------------
 # The top's checks run once its final layout exists. Completion latency is
 # the testbench's own check, and latency-bad-limit its failing case.
-OWN_CHECKS = targets-slice $(if $(TOP_EXISTS),targets-top flat-timing) scan-shift-slice reset-fourstate latency
-OWN_FAULTS = targets-slice-fault $(if $(TOP_EXISTS),targets-top-fault flat-timing-fault) scan-shift-slice-fault \
-             reset-fourstate-fault latency-bad-limit
+OWN_CHECKS = targets-slice $(if $(TOP_EXISTS),targets-top flat-timing scan-shift-top) scan-shift-slice reset-fourstate \
+             latency
+OWN_FAULTS = targets-slice-fault $(if $(TOP_EXISTS),targets-top-fault flat-timing-fault scan-shift-top-fault) \
+             scan-shift-slice-fault reset-fourstate-fault latency-bad-limit
 
 # $(call run_checks,TARGETS) runs each target into its log, then lists the
 # verdicts and times; any failure fails the run
@@ -214,7 +215,7 @@ define run_checks
 	  else result=FAIL; status=1; fi; \
 	  printf '%-24s %s %5d s\n' $$check $$result $$(( $$(date +%s) - start )); \
 	  grep -v -E '^(make|mkdir|tclsh|verilator|yosys|for |model=|width=)' $(CHECKS_BUILD)/$$check.log \
-	    | grep -E '^(PASS|FAIL|REPORT|Error|chain|SCAN|FOURSTATE|cycle|not caught|  |[0-9]+ cycles|limit=)' \
+	    | grep -E '^(PASS|FAIL|REPORT|Error|chain|SCAN|TRACE|FOURSTATE|cycle|not caught|  |[0-9]+ cycles|limit=)' \
 	    | sed 's/^/    /' || true; \
 	done; \
 	exit $$status
