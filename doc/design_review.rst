@@ -89,7 +89,9 @@ yet covered.
        ``DR-05 configuration_lite_phase_0`` and
        ``DR-05 configuration_lite_phase_1``. Placed timing of the
        top in ``func`` at SS, -23.1 ps with ideal clocks (commit 8041806).
-       Routed timing of the top is not yet covered.
+       Routed top signed off for timing in both modes at every corner,
+       +63.6 ps setup at SS (run 15), and timed flat with the slices'
+       netlists (``make flat-timing``, run 15).
    * - DR-06
      - A core reset alone while an AW is accepted and its W beat still
        waits. WVALID drops and the L1 pairs the next W with the old AW. R
@@ -140,7 +142,7 @@ yet covered.
        every routed base run reports the nets over 110 ps and the endpoints
        short at 10 ps (Specification, section 12).
      - Nets over 110 ps counted on every routed run, 17 in the slice
-       (worst 124.8 ps, run 6). The top is not yet routed, and the
+       (worst 124.8 ps, run 6) and 333 in the top (run 15). The
        touched-instance report of the next stepping does not exist yet.
    * - DR-10
      - Four-triangle queues for each slice in the hub (2,500 flip-flops),
@@ -155,7 +157,7 @@ yet covered.
        routing (run 6). Top 22,934 at synthesis (commit 1c6aa1c) and 24,331
        (commit 8041806), over the 16,000 of the fix, because the hub
        buffers behind the credits were not counted (Specification, section
-       2). The top is not yet routed.
+       2), and 53,884 after routing (run 15).
    * - DR-11
      - The band was sized at 35 tracks a micron, which needs M2, where a
        wire meets 160 ps for only about 140 um. On M4 and M6 at 80%, 1,700
@@ -164,10 +166,11 @@ yet covered.
      - The band is sized on M4 and M6 alone, the strip is widened to about
        1,080 um, and the slice outline is derived again at about 170 x 88 um
        (Specification, section 9).
-     - Top floorplan (commit 8041806): band 74.25 um from 2,164 wires,
-       6.68 : 1, channels 9.99 um, reported by the floorplan step with no
-       check that fails on them. Global route overflow of the top is not yet
-       covered, because the top is not yet routed.
+     - Top floorplan: band 74.25 um from 2,164 wires, 6.74 : 1, channels
+       9.88 um on the routed slice views, checked by ``make own-checks``
+       (run 15). Global route of the top ends with 349 tracks over the
+       adjusted capacity, every one within the free tracks, and detailed
+       routing clears them with no router marker (run 15).
    * - DR-12
      - Each SRAM input needs 50 ps of hold. Five buffers on each of the 402
        inputs of a slice, plus the scan-path repair, take 7% to 9% of the
@@ -178,8 +181,10 @@ yet covered.
        one buffer, hold inside a slice keeps 5 ps of margin, and the next
        stepping resizes hold buffers in place (Specification, sections 11
        and 12).
-     - Hold-cell share of cell area on every routed run, 2.26% in the slice
-       (run 6). The top is not yet routed.
+     - Hold-cell share of cell area on every routed run, checked by
+       ``make own-checks``: 2.26% in the slice (run 6) and 2.48% in the top
+       (run 15). Runs 12 and 13 of the top reached 9.6% by padding scan
+       shift endpoints that already met hold (``runs/top_hold_repair.rst``).
    * - DR-13
      - Every SRAM pin is on M4 on the left edge of the macro. With both
        node-memory columns at the east edge, the pins of the outer column
@@ -198,8 +203,9 @@ yet covered.
      - Both legs take one cycle on M4 and M6, and the sixth cycle is kept as
        margin (Specification, section 6).
      - Completion latency test (``limit=6``), 5 cycles for all 36 slice
-       pairs (commit 6eccbb9). Placed timing of the links with stand-in
-       slice views (commit 8041806). Routed timing is not yet covered.
+       pairs (commit 6eccbb9). Routed timing of the links in the top's
+       sign-off (run 15) and flat across the slices' netlists
+       (``make flat-timing``, run 15).
    * - R2-1
      - Software loads topology at the full rate, and writes are accepted in
        two consecutive ``lite_clk`` cycles. Their one-cycle levels join into
@@ -247,7 +253,7 @@ not had this review.
 
    * - Change
      - Reason and place
-   * - Band of 74.25 um from 2,164 wires, strip at 6.68 : 1 against about
+   * - Band of 74.25 um from 2,164 wires, strip at 6.74 : 1 against about
        7 : 1
      - The plan's band count left out the traffic between the register
        block and the hub (355 wires with the root box). Carrying the bases

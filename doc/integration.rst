@@ -198,31 +198,37 @@ SDC                  constraints of each level, for ``func`` and ``shift``
 ECO scripts          the next-stepping script of each level
 ===================  ==========================================================
 
-The state of each view is listed in the following table.
+The state of each view is listed in the following table. ``make handoff``
+copies the built views of both levels into ``build/handoff`` and fails on a
+missing or empty file. Each Liberty view is written in a session with its
+corner alone, from the constraints without their driving cells.
 
 ===================  ===================================  ====================================
 View                 Slice, base revision                 Top, base revision
 ===================  ===================================  ====================================
-GDS                  built, run 6                         not yet, top not routed
-LEF                  built, run 6                         not yet
-Liberty              built at SS, TT and FF, run 6        not yet
-Netlist              built, run 6                         not yet
-SPEF                 built, run 6                         not yet
+GDS                  built, run 6                         built, merged with the slices, run 15
+LEF                  built, run 6                         built, run 15
+Liberty              built at SS, TT and FF, run 6        built at SS, TT and FF, run 15
+Netlist              built, run 6                         built, run 15
+SPEF                 built, run 6                         built, run 15
 SDC                  written for both modes               written for both modes
 ECO scripts          not yet                              not yet
 ===================  ===================================  ====================================
 
-No view of the next stepping exists yet.
+The top's Liberty view is written for ``func`` alone, so ``shift`` has no
+view of its own. The SDCs source the sign-off command's helper for the port
+budgets (``at_mean_arrival``), which an integrator must have or replace. No
+view of the next stepping exists yet.
 
 9 Status
 ========
 
-The slice has been routed to GDS and its views built (run 6), and every check
-of its layout passes. The top has been placed on stand-in views of the placed
-slice (commit 8041806), and its routing is in progress. Its die will be
-derived again on the routed slice views (Specification, section 9.1). The
-measured figures of both levels, with their runs, are listed in the
-Specification, section 13.
+The slice has been routed to GDS, its views built and its whole sign-off
+passed (run 7). The top has been routed to GDS on the slice's own views and
+its views built (run 15). Its whole sign-off passes every check except the
+unit's throughput goal, which the architecture bounds at 1.33 cycles a
+triangle (Specification, section 7). The measured figures of both levels,
+with their runs, are listed in the Specification, section 13.
 
 The unit misses its throughput goal of about 0.7 cycles a triangle. The AXI4
 write data channel carries a record write per arrival and bounds the unit at

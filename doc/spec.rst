@@ -76,8 +76,8 @@ the plan.
 Level                          Plan             Synthesis                        Layout
 =============================  ===============  ===============================  =================================
 ``refit_slice``                24,000           23,808 (run 2)                   30,674 after routing (run 6)
-``bvh_refit``, own cells       16,000, with     22,934 (commit 1c6aa1c),         38,550 placed (commit 8041806,
-                               repeaters        24,331 (commit 8041806)          stand-in slice views)
+``bvh_refit``, own cells       16,000, with     22,934 (commit 1c6aa1c),         53,884 after routing (run 15)
+                               repeaters        24,331 (commit 8041806)
 =============================  ===============  ===============================  =================================
 
 The slice lands 192 cells under its plan with ``MISS_QUEUE_DEPTH`` at 17
@@ -702,36 +702,34 @@ of the top runs the full width above them. The slices route up to M6, and the
 only layer of the top above them is M7, which runs north to south in this
 PDK. All east-west wiring of the top is therefore in the band. The hub is in
 the middle of the band under the AXI4 pins, and the register block at its
-west end. The die of the placed top (commit 8041806), built on stand-in views
-of the placed slice, is derived in the following table.
+west end. The outline follows from the slice outline of section 9.3, which
+is set by a starting utilization of 53%, and from the band of section 9.2
+and channels of at most 10 um. It is derived in the following table for the
+routed slice of run 7, on which the top of run 15 is built.
 
-===================  ==============================================  ==============
+===================  ==============================================  ==================
 Item                 Derivation                                      Value
-===================  ==============================================  ==============
-Slice                stand-in view of the placed slice               178.36 x 91.80 um
-Slice pitch          slice and at most 10 um, on a 0.144 um grid     188.352 um
-Channel              pitch less slice                                9.99 um
-Slice row            5 x 188.352 + 178.362 um                        1,120.12 um
-Die width            row and 1.728 um at each end                    1,123.58 um
+===================  ==============================================  ==================
+Slice                routed slice, section 9.3                       180.198 x 91.80 um
+Slice pitch          slice and at most 10 um, on a 0.144 um grid     190.080 um
+Channel              pitch less slice                                9.882 um
+Slice row            5 x 190.080 + 180.198 um                        1,130.598 um
+Die width            row and 1.728 um at each end                    1,134.054 um
 Band bottom          slice, 1.08 um gap, whole rows                  92.88 um
 Band height          section 9.2                                     74.25 um
 Die height           92.88 + 74.25 + 1.08 um                         168.21 um
-Aspect ratio         1,123.58 / 168.21                               6.68 : 1
-Die area                                                             0.189 mm2
-===================  ==============================================  ==============
+Aspect ratio         1,134.054 / 168.21                              6.74 : 1
+Die area             1,134.054 x 168.21 um                           0.1908 mm2
+===================  ==============================================  ==================
 
-The strip comes to 6.68 : 1 against its target of about 7 : 1. The cause is
+The strip comes to 6.74 : 1 against its target of about 7 : 1. The cause is
 the band, which is 74.25 um high where the plan had 59 um. The plan counted
 about 1,700 band wires. It left out the 355 wires between the register block
 and the hub, which include the 192-bit root box, and the links with their
-status came to 513 wires a slice. With a 59 um band the same
-row would give about 7.3 : 1. Carrying the bases and the root box as 32-bit
-words over one shared bus would cut the register traffic and bring the strip
-near 7 : 1. That change is open.
-
-The routed slice of run 6 is 180.20 um wide, 1.84 um wider than the stand-in.
-The same rules then give a pitch of 190.08 um, channels of 9.88 um, a die of
-1,134.05 x 168.21 um and 6.74 : 1, once the top is built on the routed views.
+status came to 513 wires a slice. The plan's 59 um band would give a die of
+1,134.054 x 153.09 um (0.1736 mm2) and 7.41 : 1. Carrying the bases and the
+root box as 32-bit words over one shared bus would cut the register traffic
+and bring the strip near 7 : 1. That change is not made.
 
 9.2 Band
 --------
@@ -830,16 +828,24 @@ cycles after the register block sets it.
 
 The slices route on M1 to M6 and carry their supply pins on M6. M5 straps
 cross the macros and drop onto their M4 supply stripes. The top routes
-signals on M1 to M7 and builds its grid on M7 to M9 over the slices, reaching
-the slice supply pins from M7. The static drop of 3% per rail is shared
+signals on M1 to M7 and builds its grid on M7 to M9, reaching the slice
+supply pins from M7 straps at 5.4 um over the slices. M8 and M9 carry no
+signal, so their straps are 2.0 um wide, at 10.8 um on M8 and 21.6 um on M9,
+where the unit's supply pins lie. The static drop of 3% per rail is shared
 between the levels, whose drops add, as listed in the following table.
 
-=======  =====  ====================================  ======================
+=======  =====  ====================================  ===============================
 Level    Share  Power                                 Measured drop
-=======  =====  ====================================  ======================
-Slice    1.0%   40.6 mW, SRAMs 34.7 mW (run 6)        0.26% (run 6)
-Top      2.0%   not yet measured                      not yet measured
-=======  =====  ====================================  ======================
+=======  =====  ====================================  ===============================
+Slice    1.0%   40.6 mW, SRAMs 34.7 mW (run 6)        0.24% VDD, 0.26% VSS (run 6)
+Top      2.0%   252.2 mW, slices 243.6 mW (run 15)    1.18% VDD, 1.59% VSS (run 15)
+Sum      3.0%                                         1.42% VDD, 1.85% VSS
+=======  =====  ====================================  ===============================
+
+Nearly all of the drop at the top stands at the slices' supply pins. A
+sparser grid (M7 at 10.8 um, M8 and M9 1.6 um wide at 21.6 and 43.2 um) gave
+4.78% in run 11, and the densities above were chosen on the floorplan by the
+estimate of ``make grid-drop-top`` (``runs/top_power_grid.rst``).
 
 The slice's power comes from the activity of its bench workload. The SRAM
 power rests on the estimates of 6 mW for a 256x128, 4 mW for a 256x64 and
@@ -876,6 +882,27 @@ of margin inside a slice for flat timing, and again on the extracted layout
 after detailed routing. The router also pads endpoints that meet hold by less
 than its allowance for coupling, which is part of the share above.
 
+The top's clock figures of run 15 are listed in the following table, from
+the sign-off command unless the table says otherwise.
+
+=====================================================  ==========================
+Figure                                                 Value
+=====================================================  ==========================
+Mean clock arrival at the top's registers, SS          473.6 ps
+``lite_clk`` mean arrival at its registers, SS         466.1 ps
+Clock skew, port skew                                  45.8 ps, 30.6 ps
+Clock slew at any tree pin, SS (own check, limit 80)   75.8 ps
+Hold cells (own check)                                 3,189, 2.48% of cell area
+=====================================================  ==========================
+
+The top repairs hold to a margin of 10 ps and pads no endpoint that already
+meets it, because on the scan shift paths, where consecutive flops of a
+chain can sit behind different clock gates, padding every narrow endpoint
+took hold cells to 9.6% of the cell area (runs 12 and 13). During repair the
+inputs clocked by ``core_clk`` keep 15 ps more, because timed flat with the
+slices' registers the mean clock arrival that their budgets count from is
+about 13 ps earlier (``runs/top_flat_timing.rst``).
+
 Every flip-flop is on a scan chain except those of the reset synchronisers.
 A slice holds 11,015 flip-flops at ``MISS_QUEUE_DEPTH`` 17 (run 2), on 12
 chains of about 918, which run west to east from ``scan_in`` on its west edge
@@ -906,36 +933,68 @@ width, which adds and moves nothing. Every routed base run reports the nets
 over 110 ps and the endpoints short at 10 ps. The routed slice of run 6 has
 17 nets between 110 and 125 ps (worst 124.8 ps), which need larger drivers,
 and no endpoint short at 10 ps, so its script needs no hold cells. The top
-has not been routed yet.
+of run 15 has 333 nets over 110 ps, most of them band wires that routing
+took onto slower layers than the placement estimate, and no endpoint short
+at 10 ps in the flow's extraction. Its sign-off hold at FF is +8.9 ps with
+the base uncertainty of 5 ps, which leaves about +3.9 ps at 10 ps.
 
 13 Sign-off names and targets
 =============================
 
 The sign-off configurations are ``signoff/refit_slice.toml`` and
-``signoff/bvh_refit.toml`` for the base revision, and
-``signoff/refit_slice_eco.toml`` and ``signoff/bvh_refit_eco.toml`` for the
-next stepping. All use the modes and clock names of section 3.1.
+``signoff/bvh_refit.toml`` for the base revision. The next stepping is to
+take ``signoff/refit_slice_eco.toml`` and ``signoff/bvh_refit_eco.toml``,
+which are not written yet. All use the modes and clock names of section 3.1.
 
-The targets and their measured figures are listed in the following table. The
-top is not routed yet, so its setup figure is from placement with ideal
-clocks. Paths through the SRAMs are timed on their typical-only views, so the
+The targets and their measured figures are listed in the following table.
+Paths through the SRAMs are timed on their typical-only views, so the
 slice's slack figures are estimates for those paths.
 
 =================================  ===================================  =============================================
 Target                             Limit                                Measured
 =================================  ===================================  =============================================
-Setup, slice, SS                   0 ps or more                         +53.9 ps (run 6)
-Hold, slice, FF                    0 ps or more                         +11.2 ps (run 6)
-Setup, top, SS                     0 ps or more, routed                 -23.1 ps placed, ideal clocks (8041806)
-SLVT cells                         at most 32% of cells, each level     slice 0% (run 6), top not yet measured
-Max transition, data               160 ps (110 ps next stepping)        slice met, 17 nets over 110 ps (run 6)
-Max transition, clock              80 ps, every corner                  slice 68.5 ps at SS (run 6)
-Hold buffers                       under 8% of cell area, each level    slice 2.26% (run 6), top not yet measured
+Setup, slice, SS                   0 ps or more                         +53.9 ps (run 7)
+Hold, slice, FF                    0 ps or more                         +11.2 ps (run 7)
+Setup, top, SS                     0 ps or more                         +63.6 ps (run 15)
+Hold, top, FF                      0 ps or more                         +8.9 ps (run 15)
+SLVT cells                         at most 32% of cells, each level     0% slice (run 7), 0% top (run 15)
+Max transition, data               160 ps (110 ps next stepping)        met, 17 slice and 333 top nets over 110 ps
+Max transition, clock              80 ps, every corner                  68.5 ps slice, 75.8 ps top, at SS
+Hold buffers                       under 8% of cell area, each level    2.26% slice (run 7), 2.48% top (run 15)
 Node completion latency            at most 6 cycles, uncontended        5 cycles, all 36 pairs (commit 6eccbb9)
-Static IR drop                     3% per rail, 1.0% slice, 2.0% top    slice 0.26% (run 6), top not yet measured
+Static IR drop                     3% per rail, 1.0% slice, 2.0% top    sum 1.42% VDD, 1.85% VSS (runs 6 and 15)
 Cycles a triangle, slice           at most 4.0                          3.422 (commit 6eccbb9)
-Cycles a triangle, unit            about 0.7 (bound 1.33, section 7)    1.458, not met (commit 6eccbb9)
-Gather hits in the workload        84% to 86%                           85.03% (commit 6eccbb9)
+Cycles a triangle, unit            about 0.7 (bound 1.33, section 7)    1.458, not met (run 15)
+Gather hits in the workload        84% to 86%                           85.03% (run 15)
 Cells, slice                       24,000 planned                       23,808 (run 2)
-Cells, top                         24,331, corrected (section 2)        24,331 (commit 8041806)
+Cells, top                         24,331, corrected (section 2)        24,325 (run 15)
 =================================  ===================================  =============================================
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit 40d927a, the last commit that changed a file
+under ``rtl/``. Both levels have since been taken to GDS on it and signed
+off whole (slice run 7, top run 15), and no report, review finding or test
+has asked for a further RTL change. A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded with
+that reason.
+
+The measured size of both levels at the freeze is listed in the following
+table. Synthesis areas are those of the standard cells alone. Layout counts
+leave out taps and fill.
+
+=============  ==========================  ==========================  ==========================
+Level          Synthesis                   Layout                      Outline
+=============  ==========================  ==========================  ==========================
+refit_slice    23,808 cells, 11,017        30,674 cells, 6,054.2 um2   180.198 x 91.80 um
+               registers, 4,595.6 um2      (run 7)                     (0.0165 mm2)
+bvh_refit      24,325 cells and the six    53,884 cells, 8,358.0 um2   1,134.054 x 168.21 um
+               slices, 9,675 registers,    (run 15)                    (0.1908 mm2)
+               4,203.1 um2
+=============  ==========================  ==========================  ==========================
+
+The slice outline is derived in section 9.3 from a starting utilization of
+53%, and the unit's outline in section 9.1 from the slice, the band and
+channels of at most 10 um. The unit holds 6 x 30,674 + 53,884 = 237,928
+placed cells, taps and fill aside.

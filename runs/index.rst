@@ -36,5 +36,5 @@ Run  Level        Commit    Stage        WNS ps   TNS ps    Hold    Overflow  DR
 12   bvh_refit    27ac66d   GDS          +51.2    0         +12.2   69        \-      57.4     ``top_signoff.rst`` (hold cells 9.64%)
 13   bvh_refit    27ac66d   GDS          +51.3    0         +12.1   69        \-      57.4     ``top_signoff.rst`` (hold cells 9.62%)
 14   bvh_refit    e631e0a   GDS          +53.9    0         +5.0    906       \-      57.0     ``top_hold_repair.rst`` (hold cells 1.43%)
-15   bvh_refit    e631e0a   GDS          +72.5    0         +10.0   349       \-      57.1     ``top_hold_repair.rst`` (hold cells 2.48%)
+15   bvh_refit    e631e0a   sign-off     +63.6    0         +8.9    349       0       57.1     ``top_signoff_run15.rst``, ``top_hold_repair.rst``
 ===  ===========  ========  ===========  =======  ========  ======  ========  ======  =======  ================================
