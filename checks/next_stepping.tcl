@@ -14,7 +14,10 @@ foreach file [list $database $::env(CHECK_SPEF)] {
   }
 }
 
+# The top's extra hold margin at its inputs belongs to repair alone, so the
+# figures here are those of the constraints as written.
 set ::clock_tree_built 1
+set ::input_hold_margin 0
 source flow/$design/scenes.tcl
 read_spef $::env(CHECK_SPEF)
 read_constraints
