@@ -32,8 +32,20 @@ removed::
    SIGNOFF FAIL bvh_refit (not signed off): 25 passed; failed: crossings,
    ir, drc, record; open: goals
 
-The slack of each mode and corner, from the sign-off command's extraction,
-is listed in the following table. No endpoint fails.
+Run 15b, with the stale rows removed and the throughput goal as the only
+pending row, took 96 minutes and ended as follows::
+
+   OPEN  goals        2 of 3 items passed, 0 s
+           fail bench_cycles_per_triangle: 1.458 (at most 0.7) [open: 1.458
+           against 0.7; the stream and the write master bound the unit at
+           1.33 (specification, throughput)]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN bvh_refit (not signed off): 28 passed; open: goals; not
+   applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of run 15a. The slack of each mode and corner, from
+the sign-off command's extraction, is listed in the following table. No
+endpoint fails.
 
 =======  ======  ===========  ==========
 Mode     Corner  Setup (ps)   Hold (ps)
@@ -87,3 +99,12 @@ of its own run. Routing held nets with a non-default rule to the LEF's
 spacing, not to that rule's. Two mutants survive, as in run 11: the
 crossbar's round-robin order on one output and a replay's extra cycle,
 neither of which the interface contract bounds.
+
+A ``make signoff`` from a clean checkout of commit a51b205, on 8 threads and
+with an empty home folder, rebuilt both levels from synthesis to GDS in
+about 25 minutes. The final netlists and DEFs of both levels came out byte
+for byte equal to those of slice run 7 and top run 15, and the slice's whole
+sign-off in that run gave SIGNOFF PASS. Its top sign-off was stopped after
+16 minutes, because two whole sign-offs of the top at once would not have
+fitted in the machine's memory beside run 15b, and its own checks and
+hand-off did not run.
