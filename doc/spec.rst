@@ -974,9 +974,11 @@ Cells, top                         24,331, corrected (section 2)        24,325 (
 =============
 
 The RTL is frozen at commit 40d927a, the last commit that changed a file
-under ``rtl/``. Both levels have since been taken to GDS on it and signed
-off whole (slice run 7, top run 15), and no report, review finding or test
-has asked for a further RTL change. A later RTL change needs a reason from a
+under ``rtl/``. Both levels have since been taken to GDS on it and have
+had a whole sign-off run each. The slice passed (run 7), and the top passed
+every check but the unit's throughput goal, which the architecture bounds
+at 1.33 cycles a triangle (section 7, run 15). No report, review finding or
+test has asked for a further RTL change. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and is recorded with
 that reason.
 
