@@ -75,3 +75,7 @@ max = 0.7
 figure = "bench_gather_hit_pct"
 min = 84.0
 max = 86.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze, 1,134.054 x 168.21 um from the slice row, band and channels
+max = 190760

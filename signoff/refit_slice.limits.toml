@@ -39,3 +39,7 @@ max = 4.0
 figure = "bench_gather_hit_pct"
 min = 84.0
 max = 86.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze, 180.198 x 91.80 um from 53% starting utilization
+max = 16543
