@@ -54,11 +54,12 @@ Slice 0 takes triangles 0, 1 and 4 in that order, and slice 1 takes
 triangles 2 and 3. Each slice holds its inbound queue, the arrival count, box
 and pending bit of each of its nodes, a record-write queue, a completion queue,
 its credits of each class and the outbound link register, which carries one
-message of either class. The node update serves an inbound arrival first, then
-a pending completion, then a triangle. An arrival is taken only when its record
-write has room. A completing arrival queues its completion, or sets the node's
-pending bit when the completion queue is full. A replay clears the pending bit
-and queues the completion from the stored box.
+message of either class. The node update serves an inbound arrival first,
+then a pending completion, then a triangle, which is not the RTL's order
+(section 5.2). An arrival is taken only when its record write has room. A
+completing arrival queues its completion, or sets the node's pending bit when
+the completion queue is full. A replay clears the pending bit and queues the
+completion from the stored box.
 
 The hub holds, for each slice, room for each class. Record writes drain into
 the write master. A completion is forwarded to the slice of its parent when
@@ -85,8 +86,8 @@ Children of a node              3      4
 ``IN_CREDITS``                  1      4
 ``REC_CREDITS``                 1      2
 ``CMP_CREDITS``                 1      2
-Slice record-write queue        1      not given
-Slice completion queue          1      not given
+Slice record-write queue        1      4
+Slice completion queue          1      2
 Writes awaiting a response      1      not given
 ==============================  =====  ==============
 
@@ -129,10 +130,12 @@ model. The model leaves out the error codes and the DISCARD state, STOP, the
 tag sweep, topology writes, resets, the pass tag, the read side and the
 vertex gather, the AW and W split, the register stages of the crossbar and the
 links (the credits account for them), and the round-robin arbiters, which are
-replaced by a free choice among all ready messages. At one message a path, the
-order check can only fail through a message that takes another path. A run
-with two-entry record-write queues in the slices also passed (section 4) but
-is too close to the time limit for ``make model``.
+replaced by a free choice among all ready messages. Its node update serves an
+inbound arrival ahead of a replay, the reverse of the RTL, and has not been
+run with the RTL's order, which only the pipeline model takes. At one message
+a path, the order check can only fail through a message that takes another
+path. A run with two-entry record-write queues in the slices also passed
+(section 4) but is too close to the time limit for ``make model``.
 
 3 Pipeline model
 ================
@@ -140,48 +143,61 @@ is too close to the time limit for ``make model``.
 3.1 Contents
 ------------
 
-The model holds the node memories as one single-port macro of three entries.
+The model holds the node memories as one single-port macro of four entries.
 LEAF has three triangles, INNER has two children that arrive over the
-crossbar, and SMALL_LEAF has one triangle, which takes any of the four places
-in the triangle stream. Every entry starts with a stale pass tag, any arrival
-count and a full box, so a merge that misses the tag check shows as a wrong
-box or an early completion. The stages are listed in the following table,
-with arrivals entering at even edges only.
+crossbar, and SMALL_LEAF_A and SMALL_LEAF_B have one triangle each, which take
+any two of the five places in the triangle stream. The second small leaf lets
+two pending bits be set while an inbound arrival waits. Every entry starts
+with a stale pass tag, any arrival count and a full box, so a merge that
+misses the tag check shows as a wrong box or an early completion. The stages
+are listed in the following table, with operations entering at even edges
+only.
 
 ==========  ====================================================================
 Edge        Action
 ==========  ====================================================================
-e0 (even)   the arrival register takes an inbound arrival, a replay or a
+e0 (even)   the arrival register takes a replay, an inbound arrival or a
             triangle, in that order of priority
 e1 (odd)    the macro takes the read
-e2 (even)   the read data register takes the macro output and the arrival
+e2 (even)   the read data register takes the macro output and the operation
 e3 (odd)    the result register takes the merge of the last computed entry
             (when it holds the same node) or the read data, with the record
             write and the completion decision
 e4 (even)   the macro takes the write of the result
 ==========  ====================================================================
 
-The result register is the last computed entry and is never cleared within the
-pass. A write edge and an idle edge leave the macro output undefined. In every
-cycle the hub may send either child of INNER into a two-entry inbound queue,
-the reducer may offer the next triangle, and the outbound link may take the
-head of the record-write queue (three entries) and of the completion queue
-(one entry). Record-write room is reserved when an arrival enters the arrival
-register and released when its write is queued at e3. A replay needs room in
-the completion queue when it enters, clears the node's pending bit then, and
-sets it again when the queue is full at e3. A replay loads the result register
-and writes nothing.
+The arbiter reads a copy of the pending bits that is registered one edge
+late, as the RTL's ``pending_any_q`` and ``pending_entry_q`` are, and a replay
+takes the lowest entry of that copy. A bit set at an arrival's e3 can
+therefore start a replay at that arrival's e6 at the earliest. A replay enters
+only when the completion queue has room, clears the node's pending bit as it
+enters, and sets it again when the queue is full at e3. When a replay wins the
+slot, the inbound arrival at the head of the queue and the offered triangle
+both wait. The inbound arrival keeps its place, so the hub can send no more
+than the queue holds. A waiting inbound arrival holds the triangle back even
+when it has no record-write room itself. An arrival enters only when its
+record write has room, which is reserved as the arrival enters and released
+when its write is queued at e3.
+
+A replay reads the stored entry only, as the RTL's bypass is limited to
+arrivals, then loads the result register and writes nothing. The result
+register is the last computed entry and is never cleared within the pass. A
+write edge and an idle edge leave the macro output undefined. In every cycle
+the hub may send either child of INNER into a two-entry inbound queue, the
+reducer may offer the next triangle, and the outbound link may take the head
+of the record-write queue (three entries) and of the completion queue (one
+entry).
 
 The sizes are compared with the specification in the following table.
 
 ==============================  =====  ==============
 Item                            Model  Specification
 ==============================  =====  ==============
-Node entries                    3      256
+Node entries                    4      256
 Children of a node              3      4
 Inbound queue                   2      4 (``IN_CREDITS``)
-Slice record-write queue        3      not given
-Slice completion queue          1      not given
+Slice record-write queue        3      4
+Slice completion queue          1      2
 ==============================  =====  ==============
 
 3.2 Checks
@@ -197,8 +213,12 @@ Data                       at every merge the box equals the set of arrivals
                            completion carries every child
 Completion                 each node completes exactly once, and at the end
                            the stored entry holds all its children
+Replay                     a replay takes an entry whose pending bit is
+                           still set and reads a complete node
 Order                      record writes leave in arrival order, each in the
                            slot of its child or stream position
+Wait                       an inbound arrival that has record-write room is
+                           passed by at most two replays before it enters
 Ownership                  queued and reserved record writes never exceed
                            the queue, and no pending bit is set twice
 Macro                      no read and write on one edge
@@ -209,8 +229,10 @@ Deadlock                   no stuck state, and done is reachable from every
 The model must reach the cases of two arrivals for one node in consecutive
 slots: three triangles of LEAF in consecutive slots, both children of INNER in
 consecutive slots, and a merge in which the bypass supplies an entry newer
-than the read data. It must also reach a pending bit set and a replay in the
-arrival register.
+than the read data. It must also reach a pending bit set, a replay in the
+arrival register, a replay that finds the completion queue full at e3, a
+replay chosen while an inbound arrival waits with record-write room, and an
+inbound arrival passed by two replays.
 
 3.3 Left out
 ------------
@@ -219,26 +241,40 @@ The model leaves out the hub, the credits and the outbound link register,
 which are replaced by free draining of both queues. It also leaves out the tag
 sweep, topology writes, errors, more than one pass, the ordered compare, the
 completion latency budget and the gather and reducer, which are replaced by a
-source that offers triangles in stream order.
+source that offers triangles in stream order. Topology writes and sweep steps
+come ahead of a replay in the RTL and are not modelled.
+
+The model queues a completion or sets the pending bit at e3, while the RTL
+does both at the edge after the result register is loaded. The RTL's
+registered copy of the bit is still read at the same arbitration edge as the
+model's, e6 of the completing arrival, because the model takes operations at
+even edges only. The bound on the wait of an inbound arrival is that of the
+model's sizes (section 5.4). The liveness property asks only that done stay
+reachable, so a longer wait is found by the wait check and not by the
+liveness property.
 
 4 Results
 =========
 
-The results in the following table are from the run of
-``make -f mk/model.mk model`` on a 15-core host, with the verifiers on 4
-threads.
+The results in the following table are from the run of ``make model`` with
+the pipeline model that takes the RTL's priority, on a 15-core host with the
+verifiers on 4 threads.
 
 =================  ==========  =========  ===========  ========  ========
 Model              State bits  States     Rules fired  Time      Result
 =================  ==========  =========  ===========  ========  ========
-message_protocol   583         2,754,714  13,165,719   97 s      no error
-update_pipeline    330         147,372    660,880      5 s       no error
+message_protocol   583         2,754,714  13,165,719   82 s      no error
+update_pipeline    430         2,459,848  11,487,480   101 s     no error
 =================  ==========  =========  ===========  ========  ========
 
-Every cover property was hit. The message model spends about 19 s on the
-search and the rest on the liveness property. The same model with two-entry
-record-write queues in the slices was run once outside ``make model`` with no
-error, at 8,168,206 states in 288 s.
+Every cover property was hit. The message model spends about 17 s on the
+search and the pipeline model about 13 s, and both spend the rest on the
+liveness property. The whole target took 3 min 9 s with the builds of both
+verifiers. An earlier run of the target gave the same counts in 90 s and
+100 s. The earlier pipeline model, with three entries and the inbound
+arrival ahead of a replay, reached 147,372 states in 5 s. The same message
+model with two-entry record-write queues in the slices was run once outside
+``make model`` with no error, at 8,168,206 states in 288 s.
 
 5 Counterexamples and decisions
 ===============================
@@ -246,9 +282,9 @@ error, at 8,168,206 states in 288 s.
 5.1 Replay sent twice
 ---------------------
 
-The first version of the pipeline model cleared a pending bit only when its
-replay queued the completion at e3. The counterexample is listed in the
-following table, by edge from pass start.
+The first version of the pipeline model, with one small leaf (SMALL_LEAF),
+cleared a pending bit only when its replay queued the completion at e3. The
+counterexample is listed in the following table, by edge from pass start.
 
 =====  =====================================================================
 Edge   Event
@@ -291,12 +327,15 @@ benches and the RTL's own assertions cover it.
        is set again when the completion queue is full at e3 (section 5.1).
      - The same.
    * - 2
-     - The arrival register serves an inbound arrival, then a replay, then a
-       triangle. A replay enters only when the completion queue has room,
-       and an arrival only when its record write has room.
-     - Differs in order. A replay is served ahead of an inbound arrival
-       (after topology writes and sweep steps). The room conditions are the
-       same.
+     - The pipeline model's arrival register serves a replay, then an
+       inbound arrival, then a triangle, and a waiting inbound arrival holds
+       the triangle back (section 5.4). The message model's node update
+       serves an inbound arrival ahead of a replay. A replay enters only when
+       the completion queue has room, and an arrival only when its record
+       write has room.
+     - The same as the pipeline model, after topology writes and sweep steps
+       (Specification, section 4.6). The message model's order differs and
+       has not been run with the RTL's. The room conditions are the same.
    * - 3
      - Arrivals enter on even edges of a free-running parity, not merely two
        cycles apart, so that no read meets a write after an odd gap (seeded
@@ -317,10 +356,20 @@ benches and the RTL's own assertions cover it.
        same cycle makes room. A replay still enters only on the registered
        count.
    * - 6
-     - A replay may load the result register or leave it. Both passed the
-       pipeline model.
-     - A replay loads the result register. The bypass ignores it, because
+     - A replay reads the stored entry without the bypass and loads the
+       result register. The first version of the pipeline model also passed
+       with a replay that leaves the result register, and the current one
+       with a replay that takes the bypass (section 5.3).
+     - The same. The bypass of a later arrival ignores the replay, because
        it writes nothing.
+   * - 7
+     - The arbiter chooses a replay on a copy of the pending bits registered
+       one edge late. Because operations enter at least two edges apart, the
+       copy never names a bit that a replay has just cleared (seeded fault
+       15).
+     - The same copy (``pending_any_q`` and ``pending_entry_q``). A replay
+       keeps the next operation out for a cycle, by which time the cleared
+       bit shows in the copy.
 
 5.3 Seeded faults
 -----------------
@@ -329,9 +378,9 @@ Each model was also run on copies with one fault put in, to show that its
 checks fail on a bad design. Each fault and its counterexample named a bench
 case, listed with it in the following table.
 
-==  ==========================================  =================================  ==========================
+==  ==========================================  =================================  ============================
 #   Fault                                       Check that failed                  Bench case named
-==  ==========================================  =================================  ==========================
+==  ==========================================  =================================  ============================
 1   bypass forwards the box only (first plan,   merged box differs from            ``same_node_back_to_back``
     Design Review DR-02)                        arrivals taken
 2   no bypass                                   merged box differs from            ``same_node_back_to_back``
@@ -341,7 +390,7 @@ case, listed with it in the following table.
 5   record room without reservations            record room never overbooked       ``record_room_in_flight``
 6   last computed entry cleared after its       merged box differs from            ``same_node_back_to_back``
     write                                       arrivals taken
-7   pending bit cleared at e3 (section 5.1)     second completion out of range     ``pending_replay_once``
+7   pending bit cleared at e3 (section 5.1)     pending bit set twice              ``pending_replay_once``
 8   two-entry record-write queue                three triangles of one leaf in     ``record_room_full_rate``
                                                 consecutive slots (not hit)
 9   pending bits never replayed                 deadlock                           ``pending_drain_awready_low``
@@ -351,14 +400,35 @@ case, listed with it in the following table.
 12  hub returns a completion credit on          hub completion room overflow       ``credit_balance_at_idle``
     arrival instead of on forwarding
 13  crossbar never forwards to slice 1          deadlock                           ``completion_cross_slices``
-==  ==========================================  =================================  ==========================
+14  inbound arrival served ahead of a replay    replay ahead of a waiting inbound  ``replay_ahead_of_inbound``
+    (the earlier order)                         arrival (not hit)
+15  pending bits read two edges late            replay of an entry with no         ``pending_replay_once``
+                                                pending bit
+16  wait bound of one replay (a wrong bound)    inbound arrival overtaken by too   ``replay_ahead_of_inbound``
+                                                many replays
+==  ==========================================  =================================  ============================
 
-Faults 1 to 8 were put in the pipeline model and faults 9 to 13 in the
-message model. Fault 8 is a loss of rate, not of data, and is caught by a
-cover property. No bench case carries these names. The cases that cover each
-now are listed in the following table, by bench run (``+test=NAME`` of the top
-bench ``bvh_refit_tb`` or of the slice bench ``refit_slice_tb``) and the case
-name that the bench prints.
+Faults 1 to 8 and 14 to 16 were put in the pipeline model and faults 9 to 13
+in the message model. Faults 1 to 8 were first put in the first version of the
+pipeline model and were put again in the current one, where each still fails.
+Fault 7 now stops at the pending bit set a second time, where the first
+version stopped at a second completion out of range. Faults 9 to 13 were not
+run again, because the message model has not changed. Fault 8 is a loss of
+rate, not of data, and is caught by a cover property. Fault 14 also misses the
+cover of an inbound arrival passed by two replays. Fault 16 holds the wait to
+one replay, which shows that the wait check fires and that two replays are
+reached (section 5.4).
+
+A copy in which a replay takes the bypass, as an arrival does, passed. The
+completing write of a node lands at its e4, and its first replay reads no
+earlier than e7, so the last computed entry and the stored entry are the same
+whenever a replay reads. The change has no effect in the model, and the
+passing run does not show a missing check.
+
+No bench case carries these names. The cases that cover each now are listed in
+the following table, by bench run (``+test=NAME`` of the top bench
+``bvh_refit_tb`` or of the slice bench ``refit_slice_tb``) and the case name
+that the bench prints.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +472,12 @@ name that the bench prints.
      - Covered. Completion credits are withheld while leaves complete, no
        more than two completions may leave on two credits, and every
        completion is checked to leave exactly once.
+   * - ``replay_ahead_of_inbound``
+     - Slice bench ``pending``, case ``pending_completions_credit_withheld``,
+       and the slice bench's ``random`` runs.
+     - Partly covered. Replays enter ahead of waiting crossbar arrivals and
+       every result is checked, but no case checks the order or the length
+       of the wait (section 5.4).
    * - ``pending_drain_awready_low``
      - Top bench ``writes``, case ``DR-08 alternating_parents_awready_low``.
      - Covered. Alternating parents across two slices with AWREADY held low,
@@ -421,3 +497,52 @@ name that the bench prints.
      - Completion latency test (``limit=6``).
      - Covered. A completion from every slice to every slice, the same one
        included, 36 pairs.
+
+5.4 Replays ahead of inbound arrivals
+-------------------------------------
+
+The pipeline model with the RTL's priority found no error. Its wait check
+shows that an inbound arrival with record-write room is passed by at most two
+replays at the model's sizes, and its cover shows that two are reached. The
+run with the bound held to one (fault 16) gave the shortest case, listed in
+the following table by edge from pass start. The stream holds SMALL_LEAF_A's
+triangle first and SMALL_LEAF_B's third.
+
+=====  =====================================================================
+Edge   Event
+=====  =====================================================================
+2      SMALL_LEAF_A's triangle enters the arrival register
+5      it completes SMALL_LEAF_A, whose completion fills the completion
+       queue
+6      SMALL_LEAF_B's triangle enters, between LEAF's first two
+9      it completes SMALL_LEAF_B with the queue full, so B's pending bit is
+       set
+12     the copy shows B's bit but the queue is full, so nothing enters
+13     the link takes SMALL_LEAF_A's completion, the hub sends INNER's first
+       child, and LEAF's third triangle completes LEAF on the registered
+       full count, so LEAF's pending bit is set (the RTL takes the room
+       freed on this edge, as decision 5 of section 5.2 gives)
+14     a replay of SMALL_LEAF_B enters ahead of the inbound arrival, which
+       has record-write room
+16     a replay of LEAF enters ahead of it again, because B's replay has not
+       yet reached e3 and the queue still has room
+=====  =====================================================================
+
+The inbound arrival is delayed but cannot be starved. A replay enters only
+when the completion queue has room, so while the hub holds the completion
+credits the queue fills, the replays stop and the inbound arrival enters at
+the next slot. A
+replay that finds the queue full at the result register needs a completion
+queued ahead of it after it entered, and a node's completion is queued once
+a pass. Replays in a pass are therefore at most twice the node entries, 512
+in a slice, which bounds the wait at about 1,024 cycles. This bound is
+reasoned from the RTL and is not checked by the model, whose liveness
+property asks only that done stay reachable.
+
+A one-off run of the slice bench's nine runs with a counter bound into the
+node update (not kept in the repository) saw 784 replays in the ``pending``
+run, 212 of them ahead of a waiting inbound arrival. In the case
+``pending_completions_credit_withheld`` one inbound arrival entered after 80
+replays in a row and 161 cycles of waiting. The ``random`` runs reached at
+most 7 replays in a row and 15 cycles (seed 4). Every run passed. Section 4.6
+of the Specification gives the same order as the RTL.

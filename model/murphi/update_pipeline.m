@@ -2,19 +2,24 @@
 -- update_pipeline.m : node update pipeline of one slice
 -- ===========================================================================
 
--- Three node entries: a leaf of three triangles, a node of two children in
--- other slices, which come in over the crossbar, and a leaf of one triangle.
+-- Four node entries: a leaf of three triangles, a node of two children in
+-- other slices, which come in over the crossbar, and two leaves of one
+-- triangle each.
 
 const
-  NODES            : 3;
-  ITEMS            : 6;
+  NODES            : 4;
+  ITEMS            : 7;
   LEAF             : 0;
   INNER            : 1;
-  SMALL_LEAF       : 2;
-  TRIANGLES        : 4;
+  SMALL_LEAF_A     : 2;
+  SMALL_LEAF_B     : 3;
+  TRIANGLES        : 5;
   IN_DEPTH         : 2;
   RECORD_DEPTH     : 3;
   COMPLETION_DEPTH : 1;
+
+  -- replays that can pass a waiting inbound arrival at these sizes
+  OVERTAKE_LIMIT   : 2;
 
 type
   NodeId  : 0..NODES-1;
@@ -58,7 +63,8 @@ var
   odd_edge : boolean;
 
   -- sources
-  small_position    : 0..TRIANGLES-1;
+  position_a        : 0..TRIANGLES-1;
+  position_b        : 0..TRIANGLES-1;
   triangles_offered : 0..TRIANGLES;
   box_valid         : boolean;
   box_item          : ItemId;
@@ -81,6 +87,10 @@ var
   result_write   : boolean;
   pending        : array [NodeId] of boolean;
 
+  -- pending bits as the arbiter sees them, registered a cycle late
+  pending_any_seen   : boolean;
+  pending_entry_seen : NodeId;
+
   -- outbound queues
   record_queue     : array [0..RECORD_DEPTH-1] of RecordWrite;
   record_count     : 0..RECORD_DEPTH;
@@ -96,6 +106,7 @@ var
   run_node     : NodeId;
   run_length   : 0..3;
   bypass_newer : boolean;
+  overtaken    : 0..OVERTAKE_LIMIT;
   done         : boolean;
 
 -- ===========================================================================
@@ -103,7 +114,7 @@ var
 -- ===========================================================================
 
 -- items 0 to 2 are the leaf's triangles, 3 and 4 the inner node's children,
--- and 5 the small leaf's triangle
+-- and 5 and 6 the triangles of the small leaves
 function child_count(node : NodeId) : Count;
 begin
   if node = LEAF then
@@ -120,8 +131,10 @@ begin
     return LEAF;
   elsif item <= 4 then
     return INNER;
+  elsif item = 5 then
+    return SMALL_LEAF_A;
   end;
-  return SMALL_LEAF;
+  return SMALL_LEAF_B;
 end;
 
 function child_slot(item : ItemId) : SlotId;
@@ -134,15 +147,23 @@ begin
   return 0;
 end;
 
--- the small leaf's triangle takes any place in the stream
+-- the small leaves' triangles take any two places in the stream
 function stream_item(index : 0..TRIANGLES-1) : ItemId;
+var before : 0..2;
 begin
-  if index = small_position then
+  if index = position_a then
     return 5;
-  elsif index > small_position then
-    return index - 1;
+  elsif index = position_b then
+    return 6;
   end;
-  return index;
+  before := 0;
+  if position_a < index then
+    before := before + 1;
+  end;
+  if position_b < index then
+    before := before + 1;
+  end;
+  return index - before;
 end;
 
 function size(items : ItemSet) : 0..ITEMS;
@@ -175,14 +196,14 @@ begin
   return record_count + record_reserved < RECORD_DEPTH;
 end;
 
+function replay_eligible() : boolean;
+begin
+  return pending_any_seen & completion_count < COMPLETION_DEPTH;
+end;
+
 function inbound_eligible() : boolean;
 begin
   return inbound_count > 0 & record_room();
-end;
-
-function replay_eligible() : boolean;
-begin
-  return completion_count < COMPLETION_DEPTH & exists node : NodeId do pending[node] end;
 end;
 
 function lowest_pending() : NodeId;
@@ -195,9 +216,11 @@ begin
   error "no pending bit";
 end;
 
+-- A waiting inbound arrival holds the triangle back, with or without its
+-- record room.
 function triangle_eligible() : boolean;
 begin
-  return box_valid & record_room();
+  return inbound_count = 0 & box_valid & record_room();
 end;
 
 -- ===========================================================================
@@ -227,8 +250,8 @@ begin
   operation := read_operation;
   node := operation.node;
 
-  -- bypass from the last computed entry
-  if result_valid & result_node = node then
+  -- bypass from the last computed entry, for arrivals only
+  if operation.source != REPLAY & result_valid & result_node = node then
     if result_entry != read_entry then
       bypass_newer := true;
     end;
@@ -300,22 +323,38 @@ ruleset hub_sends : 0..2; reducer_offers : boolean;
     & (!link_takes_record | record_count > 0)
     & (!link_takes_completion | completion_count > 0)
   ==>
-  var choice      : Source;
-      chosen      : boolean;
-      replay_node : NodeId;
-      read_out    : Entry;
-      write       : RecordWrite;
+  var choice        : Source;
+      chosen        : boolean;
+      replay_node   : NodeId;
+      read_out      : Entry;
+      write         : RecordWrite;
+      any_pending   : boolean;
+      first_pending : NodeId;
   begin
+    -- pending bits before this edge, for the registered copy
+    any_pending := exists node : NodeId do pending[node] end;
+    if any_pending then
+      first_pending := lowest_pending();
+    end;
+
     -- arbitration on registered state, even edges only
     chosen := false;
     if !odd_edge & (!arrival_valid | arrival_read) then
-      if inbound_eligible() then
-        choice := INBOUND;
-        chosen := true;
-      elsif replay_eligible() then
+      if replay_eligible() then
         choice := REPLAY;
         chosen := true;
-        replay_node := lowest_pending();
+        replay_node := pending_entry_seen;
+        assert pending[replay_node] "replay of an entry with no pending bit";
+
+        -- replays ahead of a waiting inbound arrival
+        if inbound_eligible() then
+          assert overtaken < OVERTAKE_LIMIT "inbound arrival overtaken by too many replays";
+          overtaken := overtaken + 1;
+        end;
+      elsif inbound_eligible() then
+        choice := INBOUND;
+        chosen := true;
+        overtaken := 0;
       elsif triangle_eligible() then
         choice := TRIANGLE;
         chosen := true;
@@ -445,6 +484,14 @@ ruleset hub_sends : 0..2; reducer_offers : boolean;
       triangles_offered := triangles_offered + 1;
     end;
 
+    -- registered copy of the pending bits
+    pending_any_seen := any_pending;
+    if any_pending then
+      pending_entry_seen := first_pending;
+    else
+      undefine pending_entry_seen;
+    end;
+
     odd_edge := !odd_edge;
   end;
 end;
@@ -484,11 +531,17 @@ end;
 -- Entries start with a stale pass tag and any count, and a full box, so a
 -- missed tag check shows as a wrong union or an early completion.
 ruleset leaf_stale_count : 0..3; inner_stale_count : 0..2;
-        small_stale_count : 0..1; small_place : 0..TRIANGLES-1 do
+        small_a_stale_count : 0..1; small_b_stale_count : 0..1;
+        place_a : 0..TRIANGLES-1; place_b : 0..TRIANGLES-2 do
   startstate "pass start"
   begin
     odd_edge := false;
-    small_position := small_place;
+    position_a := place_a;
+    if place_b >= place_a then
+      position_b := place_b + 1;
+    else
+      position_b := place_b;
+    end;
     triangles_offered := 0;
     box_valid := false;
     undefine box_item;
@@ -513,6 +566,9 @@ ruleset leaf_stale_count : 0..3; inner_stale_count : 0..2;
     undefine run_node;
     run_length := 0;
     bypass_newer := false;
+    overtaken := 0;
+    pending_any_seen := false;
+    undefine pending_entry_seen;
     done := false;
     for i : 0..1 do
       inbound_offered[i] := false;
@@ -523,8 +579,10 @@ ruleset leaf_stale_count : 0..3; inner_stale_count : 0..2;
         memory[node].count := leaf_stale_count;
       elsif node = INNER then
         memory[node].count := inner_stale_count;
+      elsif node = SMALL_LEAF_A then
+        memory[node].count := small_a_stale_count;
       else
-        memory[node].count := small_stale_count;
+        memory[node].count := small_b_stale_count;
       end;
       for item : ItemId do
         memory[node].box[item] := true;
@@ -552,5 +610,11 @@ cover "pending bit set"
   exists node : NodeId do pending[node] end;
 cover "replay in the arrival register"
   arrival_valid & arrival.source = REPLAY;
+cover "replay ahead of a waiting inbound arrival"
+  overtaken >= 1;
+cover "inbound arrival waits behind the most replays"
+  overtaken = OVERTAKE_LIMIT;
+cover "replay finds the completion queue full"
+  read_valid & read_operation.source = REPLAY & completion_count = COMPLETION_DEPTH;
 
 liveness "pass reaches done" done;
