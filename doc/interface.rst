@@ -171,10 +171,17 @@ flag and [16:14] child count. A write of ``TOPO`` stores that topology in the
 node's meta word with the empty pass tag and an arrival count of zero.
 
 A child count of 1 to 4 is supported. A count of 5 to 7 is stored as written
-and answered with OKAY. Such a node accepts that many arrivals and completes
-on the last, but a triangle takes the slot of its arrival count modulo 4 and
-a child node the slot of its own topology, so its record contents are
-undefined. Software must not write a child count above 4.
+and answered with OKAY, but software must not write one, because the node's
+record has only four slots. Such a node behaves as follows:
+
+- It completes on exactly that many arrivals, and sends the union of all of
+  them to its parent. A further arrival is error 2.
+- Each arrival writes one record beat (section 6.2). A triangle takes the
+  slot of the leaf's arrival count modulo 4, and a child node the slot of its
+  own topology, so a slot can be written more than once.
+- Each slot of a leaf holds the last triangle written to it, since writes to
+  one record keep arrival order. Where child nodes share a slot, it holds the
+  one that arrived last, and their order of arrival is free (section 7.5).
 
 4.2 Write rules
 ---------------
@@ -310,8 +317,10 @@ Bits        Content
 [255]       1 for a triangle, 0 for a child node
 ==========  ================================================================
 
-Writes to one record are issued in arrival order, and writes to different
-records in any order. The unit issues every write of a pass before the
+The writes for the nodes of one slice (node ID bits [10:8]) are issued in the
+order in which that slice takes their arrivals, so writes to one record are
+issued in arrival order. Writes for different slices are interleaved in any
+order. The unit issues every write of a pass before the
 pass's ``irq_done``. The W beat of a write may be given up to one cycle before
 its AW, as AXI4 allows, so the L1 must accept W ahead of AW.
 
@@ -353,6 +362,33 @@ after the START.
 
 ``irq_done`` is high while DONE or ERROR is set. DONE is cleared by START or
 ACK, and ERROR by START. A pass that ended with an error leaves DONE at 0.
+
+7.5 Arrival order
+-----------------
+
+A completed node reaches its parent through the crossbar output of the
+parent's slice, which the completions of all six slices share, those of the
+parent's own slice included. Completions that wait for one output are sent in
+round-robin order of their source slices. After a completion from slice s,
+the output sends the waiting completion of the first slice in the order
+s + 1, ..., 5, 0, ..., s. A completion that waits is therefore passed by at
+most one completion from each other slice, five in all. The completion of the
+root takes its turn on the output of slice 0 in the same way and writes no
+record.
+
+A slice takes the arrivals from its output in the order sent, and its record
+writes keep that order (section 6.2). The order is therefore seen in the
+parent slice's record writes, whose child reference holds the source slice in
+bits [10:8]. While completions of several slices all wait for one output, the
+record writes of the parent slice take those source slices in turn.
+
+Apart from these orders, the cycle in which a slice takes each arrival or
+triangle is free. So is whether an operation that becomes ready three cycles
+after a slice starts to send a pending completion again (section 10.1) is
+taken at once or a cycle later. The choice changes no result, no order given
+in this document and no throughput while work waits, and a check of it would
+need the cycle of each operation inside the slice, which the ports do not
+show.
 
 8 Errors
 ========

@@ -15,6 +15,7 @@ TOP_BENCH_FILES     := $(BENCH_RTL_LIB) $(BENCH_RTL_SLICE) $(BENCH_RTL_TOP) $(BE
 SLICE_BENCH_FILES   := $(BENCH_RTL_LIB) $(BENCH_RTL_SLICE) $(BENCH_CELLS) $(BENCH_COMMON) tb/refit_slice_tb.sv
 LATENCY_BENCH_FILES := $(BENCH_RTL_LIB) $(BENCH_RTL_SLICE) $(BENCH_RTL_TOP) $(BENCH_CELLS) $(BENCH_COMMON) \
                        tb/axi_memory.sv tb/axil_master.sv tests/latency/latency_tb.sv
+ACCOUNT_BENCH_FILES := $(filter-out tb/bvh_refit_tb.sv,$(TOP_BENCH_FILES)) tb/throughput_account.sv tb/bvh_refit_tb.sv
 
 # runs: plusargs joined by commas, as sign-off names them
 TOP_RUNS := test=workload test=passes test=writes test=registers test=resets test=reset_timing \
@@ -25,7 +26,7 @@ PERIOD_NS := 1.0
 
 VERILATE := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: bench-top bench-slice latency latency-bad-limit bench-top-fourstate bench-slice-fourstate latency-fourstate
+.PHONY: bench-top bench-slice bench-account latency latency-bad-limit bench-top-fourstate bench-slice-fourstate latency-fourstate
 
 # ---------------------------------------------------------------------------
 # Builds
@@ -39,6 +40,12 @@ $(BENCH_DIR)/slice/Vrefit_slice_tb: $(SLICE_BENCH_FILES)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SLICE_BENCH_FILES) > $(BENCH_DIR)/slice.f
 	$(VERILATE) --top-module refit_slice_tb -f $(BENCH_DIR)/slice.f -Mdir $(@D) -o Vrefit_slice_tb > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+# the top bench with the cycle account, which probes inside the unit
+$(BENCH_DIR)/account/Vbvh_refit_tb: $(ACCOUNT_BENCH_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ACCOUNT_BENCH_FILES) > $(BENCH_DIR)/account.f
+	$(VERILATE) -DTHROUGHPUT_ACCOUNT --top-module bvh_refit_tb -f $(BENCH_DIR)/account.f -Mdir $(@D) -o Vbvh_refit_tb > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
 
 $(BENCH_DIR)/latency/Vrefit_latency_tb: $(LATENCY_BENCH_FILES)
 	@mkdir -p $(@D)
@@ -67,6 +74,9 @@ endef
 
 bench-top: $(BENCH_DIR)/top/Vbvh_refit_tb
 	$(call run_all,$(BENCH_DIR)/top/Vbvh_refit_tb,$(TOP_RUNS),$(BENCH_DIR)/top/runs,BENCH PASS)
+
+bench-account: $(BENCH_DIR)/account/Vbvh_refit_tb
+	$(call run_all,$(BENCH_DIR)/account/Vbvh_refit_tb,$(TOP_RUNS),$(BENCH_DIR)/account/runs,BENCH PASS)
 
 bench-slice: $(BENCH_DIR)/slice/Vrefit_slice_tb
 	$(call run_all,$(BENCH_DIR)/slice/Vrefit_slice_tb,$(SLICE_RUNS),$(BENCH_DIR)/slice/runs,BENCH PASS)

@@ -206,6 +206,12 @@ module bvh_refit_tb;
     .bready (m_axi_bready)
   );
 
+  // The cycle account probes inside the unit, so it is built only on request
+  // and never into the netlist runs.
+`ifdef THROUGHPUT_ACCOUNT
+  throughput_account u_account (.clk(clk));
+`endif
+
   axil_master u_lite (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -954,6 +960,9 @@ module bvh_refit_tb;
                last_beat_cycle - first_beat_cycle + 1, cycle - pass_start_cycle);
       $display("FIGURE cycles_per_triangle %0.3f", cycles_per_triangle);
       $display("FIGURE gather_hit_pct %0.2f", hit_percent);
+`ifdef THROUGHPUT_ACCOUNT
+      if (!u_account.report(first_beat_cycle, last_beat_cycle)) fail("the throughput account does not add up");
+`endif
       end_case();
     endtask
 
@@ -1076,6 +1085,65 @@ module bvh_refit_tb;
       return scene;
     endfunction
 
+    // One-triangle leaves in the five other slices under parents in the
+    // target slice, as in the convergence scene, with the tree above the
+    // parents in the next slice so that the target's own completions use
+    // another output.
+    function automatic refit_scene build_rotation(int unsigned scene_seed, int target, int leaves_per_source);
+      refit_scene scene = new(scene_seed, 1'b1);
+      int         leaves [$];
+      int         parents [$];
+      for (int k = 0; k < 5 * leaves_per_source; k++) begin
+        int leaf = scene.allocate((target + 1 + k % 5) % SLICE_COUNT);
+        scene.count_of[leaf] = 1;
+        leaves.push_back(leaf);
+      end
+      for (int p = 0; p < leaves.size() / 4; p++) begin
+        int parent = scene.allocate(target);
+        scene.count_of[parent] = 4;
+        for (int c = 0; c < 4; c++) scene.link(leaves[4 * p + c], parent, c);
+        parents.push_back(parent);
+      end
+      void'(scene.build_tree(parents, PLACE_FIXED, (target + 1) % SLICE_COUNT, 1'b0));
+      scene.commit_all();
+      for (int s = 0; s < SLICE_COUNT; s++) scene.plan(s, 3 * leaves_per_source, leaves_per_source / 2);
+      foreach (leaves[k]) scene.add_triangle(leaves[k], WANT_ANY, WANT_ANY, WANT_ANY, 0);
+      return scene;
+    endfunction
+
+    // The target's arrivals, in the order of its record writes, must take
+    // the source slices in turn while all of them wait. The last arrivals
+    // are not judged, because a source close to its end may not be waiting.
+    function automatic void check_rotation(int target, int settle);
+      int sources [$];
+      int left [SLICE_COUNT];
+      int checked = 0;
+      foreach (left[s]) left[s] = 0;
+      for (int i = pass_writes_from; i < u_memory.write_log.size(); i++) begin
+        logic [39:0]  offset = u_memory.write_log[i].address - rbase;
+        logic [255:0] data   = u_memory.write_log[i].data;
+        if (offset[17:15] == 3'(target) && !data[255]) begin
+          sources.push_back(int'(data[202:200]));
+          left[data[202:200]]++;
+        end
+      end
+      foreach (sources[i]) begin
+        bit judged = (i >= settle);
+        foreach (left[s]) if (s != target && left[s] < 2) judged = 1'b0;
+        if (judged) begin
+          int expected = (sources[i - 1] + 1) % SLICE_COUNT;
+          if (expected == target) expected = (expected + 1) % SLICE_COUNT;
+          if (sources[i] != expected)
+            fail($sformatf("arrival %0d at slice %0d came from slice %0d after slice %0d, expected slice %0d",
+                           i, target, sources[i], sources[i - 1], expected));
+          checked++;
+        end
+        left[sources[i]]--;
+      end
+      $display("slice %0d: %0d arrivals, %0d checked for round-robin order", target, sources.size(), checked);
+      if (checked < 60) fail($sformatf("only %0d arrivals at slice %0d were checked for order", checked, target));
+    endfunction
+
     task automatic test_passes();
       refit_scene scene;
       power_up();
@@ -1107,6 +1175,23 @@ module bvh_refit_tb;
         configure(scene, 40'h00_4000_0000, 40'h00_A000_0000);
         start_pass(scene);
         finish_pass(scene, 1'b1, 20_000);
+        end_case();
+      end
+
+      // The write channel is held until every source has completions
+      // waiting for the target's output. The target then takes them at the
+      // rate of its record writes, and the first 20 arrivals, taken before
+      // all sources waited, are not judged for order.
+      for (int target = 0; target < SLICE_COUNT; target++) begin
+        begin_case($sformatf("completions_in_turn_on_slice_%0d", target));
+        scene = build_rotation(32'd26 + target, target, 24);
+        configure(scene, 40'h00_4000_0000, 40'h00_B000_0000);
+        u_memory.hold_aw_low = 1'b1;
+        start_pass(scene);
+        repeat (600) @(posedge clk);
+        u_memory.hold_aw_low = 1'b0;
+        finish_pass(scene, 1'b1, 20_000);
+        check_rotation(target, 20);
         end_case();
       end
     endtask
@@ -1675,6 +1760,16 @@ module bvh_refit_tb;
         error_pass(scene, 3'd2, upper, "error_2_node_overfilled");
       end
 
+      // child counts of 5 to 7 complete on that many arrivals, and one more is error 2
+      begin_case("topo_child_counts_5_to_7");
+      scene = build_wide(32'd92, 1'b0);
+      configure(scene, 40'h00_0100_0000, 40'h00_0200_0000);
+      start_pass(scene);
+      finish_wide_pass(scene);
+      end_case();
+      scene = build_wide(32'd92, 1'b1);
+      error_pass(scene, 3'd2, scene.leaves[2], "error_2_eighth_triangle_at_seven_children");
+
       // 3: leaf IDs outside the unit
       scene = build_random(32'd84, 20, 1'b0);
       scene.add_raw(32'h0000_06A0, 32'h0000_0001, 32'h0000_0002, 32'h0000_0003, 0);
@@ -1737,6 +1832,95 @@ module bvh_refit_tb;
       scene.commit(node);
       return node;
     endfunction
+
+    // ==========================================================================
+    // Child counts of 5 to 7
+    // ==========================================================================
+    // Leaves of five, six and seven triangles and a node of five one-triangle
+    // leaves under a root of four. The node's first and fifth leaves share
+    // slot 0. With overfill, the leaf of seven gets an eighth triangle last.
+    function automatic refit_scene build_wide(int unsigned scene_seed, bit overfill);
+      refit_scene scene = new(scene_seed, 1'b1);
+      int         root  = scene.allocate(0);
+      int         node  = scene.allocate(4);
+      scene.count_of[root] = 4;
+      scene.root_of[root]  = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        int leaf = scene.allocate(1 + k);
+        scene.count_of[leaf] = 5 + k;
+        scene.link(leaf, root, k);
+        scene.leaves.push_back(leaf);
+      end
+      scene.count_of[node] = 5;
+      scene.link(node, root, 3);
+      for (int k = 0; k < 5; k++) begin
+        int leaf = scene.allocate((5 + k) % SLICE_COUNT);
+        scene.count_of[leaf] = 1;
+        scene.link(leaf, node, k % 4);
+        scene.leaves.push_back(leaf);
+      end
+      scene.commit_all();
+      scene.add_shuffled_stream();
+      if (overfill) scene.add_triangle(scene.leaves[2], WANT_ANY, WANT_ANY, WANT_ANY, 0);
+      return scene;
+    endfunction
+
+    // Writes to one record against the model's, in order where the children
+    // are triangles and as a set where child nodes share a slot, whose
+    // order of arrival is free.
+    function automatic void check_wide_records(refit_scene scene);
+      logic [255:0] wanted [logic [39:0]][$];
+      logic [255:0] seen [logic [39:0]][$];
+      foreach (scene.model.records[i])
+        wanted[record_address(scene.model.records[i].node, scene.model.records[i].slot)].push_back(
+          scene.model.records[i].beat);
+      for (int i = pass_writes_from; i < u_memory.write_log.size(); i++)
+        seen[u_memory.write_log[i].address].push_back(u_memory.write_log[i].data);
+      foreach (seen[address])
+        if (!wanted.exists(address)) note($sformatf("unexpected record write at %h", address));
+      foreach (wanted[address]) begin
+        logic [255:0] expected [$] = wanted[address];
+        logic [255:0] written [$];
+        bit           differ;
+        if (seen.exists(address)) written = seen[address];
+        differ = (written.size() != expected.size());
+        if (!differ && u_memory.peek(address) !== written[written.size() - 1])
+          note($sformatf("memory at %h differs from the last record written", address));
+        if (!expected[0][255]) begin
+          expected.sort();
+          written.sort();
+        end
+        foreach (expected[k]) if (!differ && written[k] !== expected[k]) differ = 1'b1;
+        if (differ)
+          note($sformatf("record at %h: %0d writes, expected %0d, or their beats differ", address,
+                         written.size(), expected.size()));
+      end
+    endfunction
+
+    task automatic finish_wide_pass(refit_scene scene);
+      bit          seen;
+      logic [31:0] status;
+      if (!scene.model.passed()) fail("the model expects no clean end for this pass");
+      wait_irq(20_000, seen);
+      if (!seen) begin
+        fail("irq_done did not rise for the pass with child counts of 5 to 7");
+        recover();
+        return;
+      end
+      problems.delete();
+      check_wide_records(scene);
+      read_status(status);
+      if (status !== 32'h2) begin
+        fail($sformatf("pass with child counts of 5 to 7 ended with %s", status_text(status)));
+        recover();
+        return;
+      end
+      stream_closed = 1'b1;
+      foreach (problems[i]) fail(problems[i]);
+      expect_reg(PASS_TAG, {20'd0, pass_tag}, "PASS_TAG");
+      expect_root(scene.model);
+      expect_quiet(32);
+    endtask
 
     // ==========================================================================
     // Run: pass-tag wrap (DR-07)
