@@ -6,19 +6,43 @@
 BVH Refit Unit: Integration Notes
 =================================
 
+The BVH refit unit (``bvh_refit``) is delivered as one hard block, a strip
+of 1,134.054 x 168.21 um that holds six placed copies of the slice
+``refit_slice`` (180.198 x 91.80 um) and 30 SRAM macros. Each level comes in
+two revisions. The base revision is the layout signed off as recorded in the
+Specification, section 13. The next stepping raises the hold uncertainty
+from 5 to 10 ps and lowers the data transition limit from 160 to 110 ps,
+through one ECO script on each level's routed database (Specification,
+section 12). The next stepping keeps the pins, outlines, clock trees and
+SRAM placement of the base.
+
 1 Clocks
 ========
 
-The unit takes two clocks, both at the middle of its north edge. ``clk`` is
-the core clock at 1.0 GHz, the command clock of the memory fabric.
-``lite_clk`` is ``clk`` divided by two outside the unit, and must arrive
-rising with ``clk``, because every path between the two is timed as a
-synchronous path of one ``clk`` period. The two trees are balanced to each
-other at the register block inside the unit. In scan shift both pins carry
-the 100 MHz shift clocks, and chains on the two pins do not mix.
+The unit takes two clocks, both at the middle of its north edge. The clocks
+of each mode are listed in the following table.
 
-Port budgets are taken against the mean arrival of each clock at the port
-registers (Specification, section 8.1).
+=========  =================  ============  ======  ===============================================
+Mode       Clock              Pin           Period  Relation
+=========  =================  ============  ======  ===============================================
+``func``   ``core_clk``       ``clk``       1.0 ns  core clock, command clock of the memory fabric
+``func``   ``lite_clk``       ``lite_clk``  2.0 ns  ``clk`` divided by two outside the unit
+``shift``  ``scan_clk``       ``clk``       10 ns   scan shift
+``shift``  ``scan_lite_clk``  ``lite_clk``  10 ns   scan shift, no path to ``scan_clk``
+=========  =================  ============  ======  ===============================================
+
+``lite_clk`` is declared at its pin as generated from ``clk``, with no
+latency between the two pins, and every path between the two domains is
+timed as a synchronous path of one ``clk`` period. The divider outside the
+unit must therefore deliver ``lite_clk`` rising with ``clk``, and any skew
+between the two pins comes out of the margin of those paths. Inside the
+unit the ``lite_clk`` tree is balanced to the core tree at the register
+block. In scan shift the chains on the two pins do not mix.
+
+Setup uncertainty is 30 ps in both revisions. Hold uncertainty is 5 ps in
+the base revision and 10 ps in the next stepping. Cells and nets are derated
+by 5% and the SRAMs by 10%. The mean clock arrival at each level's
+registers, from which the port budgets count, is given in section 8.2.
 
 2 Resets
 ========
@@ -27,16 +51,22 @@ registers (Specification, section 8.1).
 --------------
 
 The two reset pins are listed in the following table. Both are asynchronous
-and active low, and each is synchronised inside the unit.
+and active low. Each resets its domain as soon as it is asserted, and is
+released through a synchroniser inside the unit after two edges of its
+clock.
 
-===============  =====  ==========================  ==============================================
-Pin              Edge   Minimum length              Clears
-===============  =====  ==========================  ==============================================
-``rst_n``        north  Interface Specification,    every core register, bases and pass tag
-                        section 9.1                 included, then runs the tag sweep
-``lite_rst_n``   west   Interface Specification,    the AXI4-Lite handshake only
-                        section 9.2
-===============  =====  ==========================  ==============================================
+===============  =====  =====================  ==============================================
+Pin              Edge   Minimum length         Clears
+===============  =====  =====================  ==============================================
+``rst_n``        north  8 ``clk`` cycles       every core register, bases and pass tag
+                                               included, then runs the tag sweep
+``lite_rst_n``   west   4 ``lite_clk`` cycles  the AXI4-Lite handshake only
+===============  =====  =====================  ==============================================
+
+The minimum lengths are those of the Interface Specification, sections 9.1
+and 9.2, and their derivation is in the Specification, section 3.3. The path
+from each reset pin to its synchronisers is bounded by set_max_delay at
+1,000 ps in the top and 500 ps inside a slice, and has no hold check.
 
 At power-up both resets are asserted, in any order and overlap, and the unit
 comes up as after a core reset. The tag sweep then runs with
@@ -173,64 +203,239 @@ and the load time are given in the Specification, section 11.
 7 Pins
 ======
 
-The AXI4 master faces the L1 on the north edge, over the middle of the strip.
-The leaf-work stream faces the traversal unit on the south edge, below the
-middle of the strip. The AXI4-Lite slave and ``lite_rst_n`` are on the west
-short edge. The full pin sides are listed in the Specification, section 9.5,
-and the port list in the Interface Specification, section 3.
+The pins stand on the edges listed in the following table, in both
+revisions. The port list is given in the Interface Specification, section 3.
 
-8 Hand-off views
-================
+=====  ============================================================================
+Edge   Pins
+=====  ============================================================================
+North  ``m_axi_*`` (688 pins) over the hub, ``clk`` and ``lite_clk`` at the middle,
+       ``rst_n``
+South  ``leaf_*`` (130 pins) and ``irq_done`` below the middle channel
+West   ``s_axil_*``, ``lite_rst_n``, ``scan_en``, ``scan_in``
+East   ``scan_out``
+=====  ============================================================================
 
-Both levels are delivered in both revisions (the base and the next
-stepping), with the views listed in the following table. The build makes all
-of them from the repository.
+The AXI4 master faces the L1 over the middle of the strip, and the leaf-work
+stream faces the traversal unit. The unit's supply pins are its M9 straps,
+2.0 um wide at a pitch of 21.6 um (Specification, section 10).
 
-===================  ==========================================================
-View                 Contents
-===================  ==========================================================
-GDS                  each level, the top merged with its six slices
-LEF                  abstract of each level
-Liberty              timing model of each level, one file for each corner
-Netlist              final netlist of each level
-SPEF                 extracted parasitics of each level
-SDC                  constraints of each level, for ``func`` and ``shift``
-ECO scripts          the next-stepping script of each level
-===================  ==========================================================
+8 Port budgets and constraints
+==============================
 
-The state of each view is listed in the following table. ``make handoff``
-copies the built views of both levels into ``build/handoff`` and fails on a
-missing or empty file. Each Liberty view is written in a session with its
-corner alone, from the constraints without their driving cells.
+8.1 Budgets
+-----------
 
-===================  ===================================  ====================================
-View                 Slice, base revision                 Top, base revision
-===================  ===================================  ====================================
-GDS                  built, run 6                         built, merged with the slices, run 15
-LEF                  built, run 6                         built, run 15
-Liberty              built at SS, TT and FF, run 6        built at SS, TT and FF, run 15
-Netlist              built, run 6                         built, run 15
-SPEF                 built, run 6                         built, run 15
-SDC                  written for both modes               written for both modes
-ECO scripts          not yet                              not yet
-===================  ===================================  ====================================
+The budgets of the unit's ports are listed in the following table. Each is
+an external delay against the mean clock arrival at the unit's registers,
+with a minimum delay of zero. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. The derivation is
+in the Specification, section 8.1, and the slice's own budgets are in its
+section 8.3.
+
+==================  ================  ===============  ======  ==============
+Interface           Ports             Clock            Edge    In and out
+==================  ================  ===============  ======  ==============
+AXI4 master         ``m_axi_*``       ``core_clk``     north   400 ps
+Leaf-work stream    ``leaf_*``        ``core_clk``     south   450 ps
+Done interrupt      ``irq_done``      ``core_clk``     south   450 ps
+AXI4-Lite slave     ``s_axil_*``      ``lite_clk``     west    1.0 ns
+Scan, in ``shift``  ``scan_*`` and    scan clocks      west,   4.0 ns
+                    functional ports                   east
+==================  ================  ===============  ======  ==============
+
+8.2 Standalone constraints
+--------------------------
+
+The project's constraints count the budgets from the mean clock arrival
+through procedures of the sign-off command, which name the register whose
+arrival is nearest the mean as the reference pin of every budget. An
+integrator's timer has none of those procedures, and a timing model of the
+unit has no such pin. ``make handoff`` therefore writes each level's
+constraints again for every mode and corner, with the budgets as plain
+numbers against the ideal clock edge. It times the routed level at the
+corner with the project's constraints and the delivered parasitics,
+measures the arrivals and writes the file, which also sets every clock as
+propagated. The numbers hold for the delivered layout and corner alone.
+
+A latest input takes its budget plus the late arrival of the reference
+register, and an earliest input its budget plus the early arrival. A latest
+output takes off the early arrival and an earliest output the late arrival,
+each with a credit for the clock path that the port's launching registers
+share with the reference register, which the timer removes as reconvergence
+pessimism. The credit is chosen so that the port's worst slack stays as the
+project's constraints give it, rounded down to 0.1 ps. A budget counted
+from the mean alone would leave out the spread between early and late
+arrival, about 36 ps in the slice and 62 ps in the top at SS.
+
+The clock arrivals of the base revision are listed in the following table,
+from ``make handoff`` on the slice of run 7 and the top of run 15 with the
+parasitics that the flow extracted. The mean is taken over the registers of
+the level, each midway between its early and late arrival, with macros and
+clock gates left out. Early and late are those of the reference register.
+``scan_clk`` and ``scan_lite_clk`` take the same values as ``core_clk`` and
+``lite_clk``, since they run on the same trees.
+
+===============  ============  =======  =========  =========  ==========  =========
+Level            Clock         Corner   Registers  Mean (ps)  Early (ps)  Late (ps)
+===============  ============  =======  =========  =========  ==========  =========
+``refit_slice``  ``core_clk``  SS       11,022     191.854    174.089     209.619
+``refit_slice``  ``core_clk``  TT       11,022     139.882    127.469     152.294
+``refit_slice``  ``core_clk``  FF       11,022     111.655    102.131     121.178
+``bvh_refit``    ``core_clk``  SS       9,564      462.999    431.856     494.142
+``bvh_refit``    ``core_clk``  TT       9,564      349.010    323.840     374.178
+``bvh_refit``    ``core_clk``  FF       9,564      285.074    265.593     304.557
+``bvh_refit``    ``lite_clk``  SS       111        445.556    417.042     474.472
+``bvh_refit``    ``lite_clk``  TT       111        341.369    319.823     362.916
+``bvh_refit``    ``lite_clk``  FF       111        280.109    262.743     297.476
+===============  ============  =======  =========  =========  ==========  =========
+
+The sign-off command extracts the parasitics itself, and its mean arrivals
+at SS are 190.7 ps in the slice and 473.6 ps in the top (Specification,
+section 11). The hand-off files follow the delivered parasitics instead, so
+that an integrator who times the delivered netlist and parasitics with them
+sees the figures of the flow. Each file of the next stepping carries its own
+arrivals in its header. They are not listed here, because its layouts are
+not yet recorded as runs.
+
+8.3 Check of the constraints
+----------------------------
+
+Each written file is checked on the layout it was written from. The worst
+setup and hold slack of every port is read in one session under the
+project's constraints and in another under the written file, which runs
+with none of the sign-off command's procedures loaded. The check fails
+where a port's slack differs by more than 1 ps, where a port is found in one
+session only, and where the written file sources anything or calls those
+procedures. All 12 files of the base revision pass, with 810 slice ports
+and 970 top ports each and a largest difference of 0.099 ps, which is the
+rounding of the credits. ``make handoff-fault`` sees the check fail on an
+output budget moved by 2 ps (``leaf_credit``, setup slack 150.307 ps against
+152.349 ps) and on a file that still sources the procedures, and sees the
+writer refuse a budget in a form that it does not know.
+
+9 Power and static drop
+=======================
+
+The power of each level on the bench workload and its share of the static
+drop are listed in the following table. The 3% drop of each rail is shared
+between the levels, whose drops add.
+
+=======  ===================================  =====  ====================================
+Level    Power on the workload                Share  Measured drop
+=======  ===================================  =====  ====================================
+Slice    40.6 mW, SRAMs 34.7 mW (run 7)       1.0%   0.24% VDD, 0.26% VSS (runs 6, 7)
+Top      252.2 mW, slices 243.6 mW (run 15)   2.0%   1.18% VDD, 1.59% VSS (run 15)
+Sum                                           3.0%   1.42% VDD, 1.85% VSS (run 15)
+=======  ===================================  =====  ====================================
+
+The top's own cells draw 8.6 mW, and each slice counts in the top with the
+40.6 mW of its own run. Nearly all of the top's drop stands at the slices'
+supply pins. The top's power comes from a run without cell delays, so
+glitch power is left out. The next stepping's power and drop are not yet
+measured.
+
+10 Hand-off views
+=================
+
+10.1 Views
+----------
+
+The views of each level and what each is made from are listed in the
+following table. Both revisions have the same views.
+
+===================  ==========================================================================
+View                 Made from
+===================  ==========================================================================
+GDS                  the final DEF merged with the PDK's cell layouts, the top's with the six
+                     slices' GDS as well. The SRAM cells are empty, since the PDK has
+                     abstracts of its SRAMs only.
+LEF                  the final database, every layer that the level uses blocked whole and only
+                     the pins left open
+Liberty              a timing model of the final database at one corner, in a session with that
+                     corner alone, from the ``func`` constraints without their driving cells
+                     and the flow's parasitics. The top's reads the slice's view of the same
+                     corner.
+Netlist              the final database
+SPEF                 the flow's extraction of the final database with the platform's RC rules,
+                     one file that serves every corner
+SDC                  the standalone constraints of section 8.2, one file for each mode and corner
+ECO scripts          the next stepping's script of each level and the procedures that it
+                     sources, in the next stepping's set alone
+===================  ==========================================================================
+
+``make handoff`` gathers both revisions into
+``build/handoff/REVISION/LEVEL``, where REVISION is ``base`` or ``eco``,
+and fails on a missing or empty file. It first checks that the
+clock-to-output arcs of each level's Liberty views grow from FF to TT to
+SS. ``make handoff-base`` and ``make handoff-eco`` do one revision. The
+next stepping is gathered from its own build, which ``make handoff`` does
+not run.
+
+10.2 State of the views
+-----------------------
+
+The state of each view is listed in the following table.
+
+===========  =============================  ============================  ============================
+View         Base, slice and top            Next stepping, slice          Next stepping, top
+===========  =============================  ============================  ============================
+GDS          built, runs 7 and 15           built by its ECO build        built by its ECO build
+LEF          built, runs 7 and 15           built by its ECO build        not yet built
+Liberty      SS, TT and FF, runs 7 and 15   SS, TT and FF                 not yet built
+Netlist      built, runs 7 and 15           built by its ECO build        built by its ECO build
+SPEF         built, runs 7 and 15           built by its ECO build        built by its ECO build
+SDC          both modes, every corner,      both modes, every corner,     both modes, every corner,
+             checked                        checked                       checked
+ECO scripts  not part of the base           gathered                      gathered
+===========  =============================  ============================  ============================
+
+The next stepping's layouts are not yet recorded as runs, so its views are
+gathered as its build leaves them.
 
 The top's Liberty view is written for ``func`` alone, so ``shift`` has no
-view of its own. The SDCs source the sign-off command's helper for the port
-budgets (``at_mean_arrival``), which an integrator must have or replace. No
-view of the next stepping exists yet.
+timing model of its own. Scan shift at the chip level is timed with the
+``shift`` constraints on the delivered netlist and parasitics until one
+is written.
 
-9 Status
-========
+11 Figures on typical-only SRAM views
+=====================================
 
-The slice has been routed to GDS, its views built and its whole sign-off
-passed (run 7). The top has been routed to GDS on the slice's own views and
-its views built (run 15). Its whole sign-off passes every check except the
-unit's throughput goal, which the architecture bounds at 1.33 cycles a
-triangle (Specification, section 7). The measured figures of both levels,
-with their runs, are listed in the Specification, section 13.
+The SRAMs of the PDK have a typical Liberty view alone, which serves every
+corner with a derate of 10% in place of the 5% of cells and nets. The
+following figures rest on it and are estimates:
 
-The unit misses its throughput goal of about 0.7 cycles a triangle. The AXI4
-write data channel carries a record write per arrival and bounds the unit at
-1.33 (Specification, section 7), so the goal cannot be met by this design,
-and the miss is open.
+1. every slack of a path that starts or ends at an SRAM, in both levels and
+   at every corner;
+2. the SRAM arcs inside the slice's Liberty views, and so every timing
+   figure that the top takes from them;
+3. the SRAM share of the slice's power (34.7 of 40.6 mW), which also rests
+   on the power estimates of 6 mW for a 256x128, 4 mW for a 256x64 and
+   2.5 mW for a 256x32;
+4. the static drop of both levels, which follows from that power.
+
+The clock arrivals of section 8.2 count no SRAM clock pin and do not rest
+on these views.
+
+12 Status and open items
+========================
+
+The slice has passed its whole sign-off (run 7). The top has been routed to
+GDS on the slice's views, and its whole sign-off passes every check except
+the unit's throughput goal (run 15). The unit misses that goal of about 0.7
+cycles a triangle with 1.458. The AXI4 write data channel carries a record
+write per arrival and bounds the unit at 1.33 (Specification, section 7), so
+the goal cannot be met by this design, and the miss is open. The measured
+figures of both levels are listed in the Specification, section 13.
+
+The following items are open for the hand-off:
+
+1. The next stepping's top has no LEF or Liberty view yet, so ``make
+   handoff`` fails on them until they are built. The next stepping's
+   sign-off, timing, power and drop are not yet measured at either level.
+2. The top has no Liberty view of ``shift`` (section 10.2).
+3. One extraction serves all three corners, so the parasitics are not
+   corner-specific.
+4. The standalone constraints match the project's constraints only on the
+   layout and parasitics that they were written from. A changed layout
+   needs them written again.

@@ -1,9 +1,10 @@
 # ===========================================================================
-# handoff.mk : top views and the hand-off set of both levels
+# handoff.mk : top views and the hand-off set of both revisions
 # ===========================================================================
-HANDOFF := $(BUILD)/handoff
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK  = $(HANDOFF)/work
 
-.PHONY: views-top views-top-fault handoff handoff-fault
+.PHONY: views-top views-top-fault handoff handoff-base handoff-eco handoff-fault
 
 # ---------------------------------------------------------------------------
 # Top abstract and timing views
@@ -43,14 +44,75 @@ views-top-fault: $(TOP_VIEW_FILES)
 	grep -E '^FAIL' $(TOP_VIEW_LOGS)/views_check_fault.log
 
 # ---------------------------------------------------------------------------
+# Revisions
+# ---------------------------------------------------------------------------
+# Each revision names the targets that build it, its build folder of each
+# level, the constraints of a level and mode, the parasitics' file name (a %
+# in it stands for the corner) and the scripts that go with it. The next
+# stepping's names follow its own build and can be set on the command line.
+# Its build is not run from here.
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typical fast
+
+HANDOFF_base_needs       ?= views-slice views-top $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
+HANDOFF_base_refit_slice  = $(SLICE_BUILD)
+HANDOFF_base_bvh_refit    = $(TOP_BUILD)
+HANDOFF_base_constraints  = constraints/$(1).$(2).sdc
+HANDOFF_base_spef         = 6_final.spef
+HANDOFF_base_scripts      =
+
+HANDOFF_eco_needs        ?=
+HANDOFF_eco_refit_slice  ?= $(BUILD)/refit_slice_eco
+HANDOFF_eco_bvh_refit    ?= $(BUILD)/bvh_refit_eco
+HANDOFF_eco_constraints   = constraints/eco/$(1).$(2).sdc
+HANDOFF_eco_spef         ?= 6_final.spef
+HANDOFF_eco_scripts       = flow/$(1)/eco.tcl flow/eco_common.tcl
+
+# ---------------------------------------------------------------------------
+# Standalone constraints
+# ---------------------------------------------------------------------------
+# $(call handoff_session,LOG,COMMAND) runs one session, shows its verdict
+# and fails where the last line of the log is no PASS
+handoff_session = $(2) > $(1) 2>&1 || status=1; \
+	grep -E '^(arrival|PASS|FAIL)' $(1) || true; \
+	case "$$(tail -n 1 $(1))" in PASS*) ;; \
+	  FAIL*) grep -E '^  ' $(1) || true; status=1 ;; \
+	  *) echo "FAIL no verdict in $(1)"; status=1 ;; esac;
+
+# $(call handoff_sdc,REVISION,LEVEL) writes the hand-off constraints of
+# every mode and corner of a level, then times every port under them and
+# under the project's constraints, which must agree within 1 ps
+handoff_sdc = folder=$(HANDOFF_$(1)_$(2)); work=$(HANDOFF_WORK)/$(1)/$(2); mkdir -p $$work/logs; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=$(2).$$mode.$$corner; spef=$$folder/$(HANDOFF_$(1)_spef); spef=$${spef//\%/$$corner}; \
+	  source=$(call HANDOFF_$(1)_constraints,$(2),$$mode); \
+	  export SLICE_VIEWS=$(HANDOFF_$(1)_refit_slice)/refit_slice; \
+	  $(call handoff_session,$$work/logs/$$name.generate.log,\
+	    HANDOFF_LEVEL=$(2) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DATABASE=$$folder/6_final.odb \
+	    HANDOFF_SPEF=$$spef HANDOFF_SDC=$$source HANDOFF_OUTPUT=$$work/$$name.sdc \
+	    $(LAYOUT) flow/handoff_sdc.tcl) \
+	  export CHECK_LEVEL=$(2) CHECK_CORNER=$$corner CHECK_DATABASE=$$folder/6_final.odb CHECK_SPEF=$$spef; \
+	  $(call handoff_session,$$work/logs/$$name.project.log,\
+	    CHECK_SDC=$$source CHECK_SLACKS=$$work/$$name.project.tsv $(LAYOUT) checks/handoff_sdc.tcl) \
+	  $(call handoff_session,$$work/logs/$$name.check.log,\
+	    CHECK_SDC=$$work/$$name.sdc CHECK_SLACKS=$$work/$$name.handoff.tsv CHECK_AGAINST=$$work/$$name.project.tsv \
+	    $(LAYOUT) checks/handoff_sdc.tcl) \
+	done; done;
+
+# ---------------------------------------------------------------------------
 # Hand-off set
 # ---------------------------------------------------------------------------
-# $(call handoff_views,LEVEL,LEVEL_BUILD) pairs each view's file with its
-# name in the hand-off folder
-handoff_views = $(2)/6_final.gds:$(1).gds $(2)/$(1).lef:$(1).lef \
-                $(foreach corner,slow typical fast,$(2)/$(1)_$(corner).lib:$(1)_$(corner).lib) \
-                $(2)/6_final.v:$(1).v $(2)/6_final.spef:$(1).spef \
-                $(foreach mode,func shift,constraints/$(1).$(mode).sdc:$(1).$(mode).sdc)
+# $(call handoff_views,REVISION,LEVEL) pairs each view's file with its name
+# in the hand-off folder: parasitics by corner where the name has a %
+handoff_spef  = $(if $(findstring %,$(HANDOFF_$(1)_spef)),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1)_$(2))/$(subst %,$(corner),$(HANDOFF_$(1)_spef)):$(2)_$(corner).spef),\
+	$(HANDOFF_$(1)_$(2))/$(HANDOFF_$(1)_spef):$(2).spef)
+handoff_views = $(HANDOFF_$(1)_$(2))/6_final.gds:$(2).gds $(HANDOFF_$(1)_$(2))/$(2).lef:$(2).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1)_$(2))/$(2)_$(corner).lib:$(2)_$(corner).lib) \
+	$(HANDOFF_$(1)_$(2))/6_final.v:$(2).v $(call handoff_spef,$(1),$(2)) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF_WORK)/$(1)/$(2)/$(2).$(mode).$(corner).sdc:$(2).$(mode).$(corner).sdc)) \
+	$(foreach script,$(call HANDOFF_$(1)_scripts,$(2)),$(script):$(notdir $(script)))
 
 # $(call gather,FOLDER,PAIRS) copies the views into a fresh folder, lists
 # each with its size, and fails if any is missing or empty
@@ -67,21 +129,78 @@ gather = rm -rf $(1); mkdir -p $(1); status=0; \
 	done; \
 	exit $$status
 
-# The netlist and SPEF of each level are written by the step that writes its
-# GDS. Both levels' views are also checked for corner order.
-handoff: views-slice views-top $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	$(call run_logged,$(HANDOFF)/check_slice.log,\
-	  VIEW=check CHECK_VIEWS="$(foreach corner,fast typical slow,$(SLICE_BUILD)/refit_slice_$(corner).lib)" \
-	  $(LAYOUT) flow/bvh_refit/views.tcl)
-	@grep -E '^(PASS|FAIL)' $(HANDOFF)/check_slice.log
-	@status=0; \
-	( $(call gather,$(HANDOFF)/refit_slice,$(call handoff_views,refit_slice,$(SLICE_BUILD))) ) || status=1; \
-	( $(call gather,$(HANDOFF)/bvh_refit,$(call handoff_views,bvh_refit,$(TOP_BUILD))) ) || status=1; \
+# $(call handoff_revision,REVISION) checks the corner order of both levels'
+# Liberty views, writes and checks the standalone constraints, and gathers
+# the set into HANDOFF/REVISION/LEVEL. Every step runs, and any failure
+# fails the whole.
+handoff_revision = mkdir -p $(HANDOFF_WORK)/$(1); status=0; \
+	$(foreach level,refit_slice bvh_refit,\
+	  VIEW=check CHECK_VIEWS="$(foreach corner,fast typical slow,$(HANDOFF_$(1)_$(level))/$(level)_$(corner).lib)" \
+	    $(LAYOUT) flow/bvh_refit/views.tcl > $(HANDOFF_WORK)/$(1)/corner_order_$(level).log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/$(1)/corner_order_$(level).log \
+	    || { echo "FAIL corner order $(level): no verdict in $(HANDOFF_WORK)/$(1)/corner_order_$(level).log"; status=1; };) \
+	$(call handoff_sdc,$(1),refit_slice) \
+	$(call handoff_sdc,$(1),bvh_refit) \
+	( $(call gather,$(HANDOFF)/$(1)/refit_slice,$(call handoff_views,$(1),refit_slice)) ) || status=1; \
+	( $(call gather,$(HANDOFF)/$(1)/bvh_refit,$(call handoff_views,$(1),bvh_refit)) ) || status=1; \
 	exit $$status
 
-# The gathering must fail on an empty LEF and a missing netlist.
+# Both revisions are gathered whatever the other's verdict. The netlist and
+# SPEF of each level are written by the step that writes its GDS.
+handoff:
+	status=0; \
+	$(MAKE) handoff-base || status=1; \
+	$(MAKE) handoff-eco || status=1; \
+	exit $$status
+
+handoff-base: $(HANDOFF_base_needs)
+	@$(call handoff_revision,base)
+
+handoff-eco: $(HANDOFF_eco_needs)
+	@$(call handoff_revision,eco)
+
+# ---------------------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------------------
+# The gathering must fail on an empty LEF and a missing netlist. The
+# writing of standalone constraints must refuse a budget in a form that it
+# does not know (an added delay), and their check must fail on one output
+# budget moved by 2 ps and on a file that still sources the sign-off
+# command's procedures.
+HANDOFF_FAULT := $(HANDOFF)/fault
+
+# The slice's routed database is read as it stands, and is not built here.
 handoff-fault:
-	rm -rf $(HANDOFF)/fault; mkdir -p $(HANDOFF)/fault/input; touch $(HANDOFF)/fault/input/empty.lef
-	@! ( $(call gather,$(HANDOFF)/fault/output,constraints/bvh_refit.func.sdc:bvh_refit.func.sdc \
-	    $(HANDOFF)/fault/input/empty.lef:bvh_refit.lef $(HANDOFF)/fault/input/none.v:bvh_refit.v) )
+	rm -rf $(HANDOFF_FAULT); mkdir -p $(HANDOFF_FAULT)/input $(HANDOFF_FAULT)/logs; touch $(HANDOFF_FAULT)/input/empty.lef
+	@! ( $(call gather,$(HANDOFF_FAULT)/output,constraints/bvh_refit.func.sdc:bvh_refit.func.sdc \
+	    $(HANDOFF_FAULT)/input/empty.lef:bvh_refit.lef $(HANDOFF_FAULT)/input/none.v:bvh_refit.v) )
+	@status=0; export CHECK_LEVEL=refit_slice CHECK_CORNER=slow \
+	  CHECK_DATABASE=$(SLICE_BUILD)/6_final.odb CHECK_SPEF=$(SLICE_BUILD)/6_final.spef; \
+	$(call handoff_session,$(HANDOFF_FAULT)/logs/generate.log,\
+	  HANDOFF_LEVEL=refit_slice HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_DATABASE=$(SLICE_BUILD)/6_final.odb \
+	  HANDOFF_SPEF=$(SLICE_BUILD)/6_final.spef HANDOFF_SDC=constraints/refit_slice.func.sdc \
+	  HANDOFF_OUTPUT=$(HANDOFF_FAULT)/input/refit_slice.func.slow.sdc $(LAYOUT) flow/handoff_sdc.tcl) \
+	$(call handoff_session,$(HANDOFF_FAULT)/logs/project.log,\
+	  CHECK_SDC=constraints/refit_slice.func.sdc CHECK_SLACKS=$(HANDOFF_FAULT)/project.tsv \
+	  $(LAYOUT) checks/handoff_sdc.tcl) \
+	awk '!moved && /^set_output_delay .* -max / { $$5 = sprintf("%.3f", $$5 + 2); moved = 1 } { print }' \
+	  $(HANDOFF_FAULT)/input/refit_slice.func.slow.sdc > $(HANDOFF_FAULT)/input/moved_budget.sdc; \
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_FAULT)/input/refit_slice.func.slow.sdc; } \
+	  > $(HANDOFF_FAULT)/input/sourced_procedures.sdc; \
+	sed '0,/-max $$link_budget/s//-add_delay -max $$link_budget/' constraints/refit_slice.func.sdc \
+	  > $(HANDOFF_FAULT)/input/added_delay.sdc; \
+	[ $$(diff constraints/refit_slice.func.sdc $(HANDOFF_FAULT)/input/added_delay.sdc | grep -c '^>') -eq 1 ] \
+	  || { echo "added delay not planted"; status=1; }; \
+	[ $$(diff $(HANDOFF_FAULT)/input/refit_slice.func.slow.sdc $(HANDOFF_FAULT)/input/moved_budget.sdc \
+	  | grep -c '^>') -eq 1 ] || { echo "budget not moved"; status=1; }; \
+	$(call fault_step,$(HANDOFF_FAULT)/logs/moved_budget.log,^FAIL port slack .* 1 differ,1,\
+	  CHECK_SDC=$(HANDOFF_FAULT)/input/moved_budget.sdc CHECK_SLACKS=$(HANDOFF_FAULT)/moved_budget.tsv \
+	  CHECK_AGAINST=$(HANDOFF_FAULT)/project.tsv $(LAYOUT) checks/handoff_sdc.tcl) \
+	$(call fault_step,$(HANDOFF_FAULT)/logs/sourced_procedures.log,^FAIL .*does not stand alone,1,\
+	  CHECK_SDC=$(HANDOFF_FAULT)/input/sourced_procedures.sdc CHECK_SLACKS=$(HANDOFF_FAULT)/sourced_procedures.tsv \
+	  CHECK_AGAINST=$(HANDOFF_FAULT)/project.tsv $(LAYOUT) checks/handoff_sdc.tcl) \
+	$(call fault_step,$(HANDOFF_FAULT)/logs/added_delay.log,^FAIL .*cannot be written as plain constraints,1,\
+	  HANDOFF_LEVEL=refit_slice HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_DATABASE=$(SLICE_BUILD)/6_final.odb \
+	  HANDOFF_SPEF=$(SLICE_BUILD)/6_final.spef HANDOFF_SDC=$(HANDOFF_FAULT)/input/added_delay.sdc \
+	  HANDOFF_OUTPUT=$(HANDOFF_FAULT)/output/added_delay.sdc $(LAYOUT) flow/handoff_sdc.tcl) \
+	exit $$status
