@@ -70,31 +70,55 @@ Macro                Wrapper           Count  Use
 ===================  ================  =====  ===============================================
 
 The cell counts of both levels are listed in the following table against
-the plan.
+the plan. All counts are of standard cells. The slice's SRAMs and the top's
+six slice instances are left out, so the synthesis reports' totals of 23,808
+and 24,331 instances read 23,803 and 24,325 here.
 
 =============================  ===============  ===============================  =================================
 Level                          Plan             Synthesis                        Layout
 =============================  ===============  ===============================  =================================
-``refit_slice``                24,000           23,808 (run 2)                   30,674 after routing (run 6)
-``bvh_refit``, own cells       16,000, with     22,934 (commit 1c6aa1c),         53,884 after routing (run 15)
-                               repeaters        24,331 (commit 8041806)
+``refit_slice``                24,000           23,803 (run 2)                   30,674 after routing (run 7)
+``bvh_refit``, own cells       16,000, with     22,928 (commit 1c6aa1c),         53,884 after routing (run 15)
+                               repeaters        24,325 (commit 8041806)
 =============================  ===============  ===============================  =================================
 
-The slice lands 192 cells under its plan with ``MISS_QUEUE_DEPTH`` at 17
+The slice lands 197 cells under its plan with ``MISS_QUEUE_DEPTH`` at 17
 (section 4.2). The routed count adds the scan swap, the clock tree, hold
 cells and repair buffers.
 
-The top's plan of 16,000 cells did not count the hub buffers that the
-credits need. Two credits of each class for each slice take 24 buffer
-entries of about 225 bits, about 5,400 flip-flops and 8,344 cells, and the
-crossbar takes about 6,900 cells more. The timing changes of section 5 added
-1,397 cells. The planned size of the top's own logic is therefore corrected
-to the 24,331 cells of synthesis, of which 9,675 are registers. No cell was
-added to reach this figure and no function was cut to approach the old one.
-The placed top adds about 13,400 band repeaters, which hold the 110 ps
-transition on about 1.3 m of band wire, and about 800 port buffers. At
-synthesis the unit holds 6 x 23,808 + 24,331 = 167,179 cells, against about
-160,000 in the requirements.
+The top's plan of 16,000 cells counted its logic together with the band
+repeaters, the port buffers and the hold buffers. It did not count the hub
+buffers that the credits need. Two credits of each class for each slice take
+24 buffer entries of about 225 bits, about 5,460 flip-flops and 8,344 cells.
+The crossbar's 6,900 cells were in the plan's estimate. The timing changes of
+section 5 added 1,397 cells, and the top's logic alone comes to 24,325 cells
+at synthesis, 9,675 of them registers. No cell was added to reach this
+figure and no function was cut to approach the old one.
+
+The plan and the routed top are compared like with like in the following
+table, which counts the routed top of run 15 by the name that each step gives
+its cells.
+
+====================================  ===========  ==========================================
+Cells                                 Routed top   Step that adds them
+====================================  ===========  ==========================================
+Logic of synthesis                    24,402       synthesis, with the scan swap and remapped
+                                                   cells
+Band repeaters                        12,651       band buffering before placement
+Timing repair buffers                 6,391        repair after the tree and at global route
+Slew and capacitance repair           5,743        repair of the design's limits
+Hold cells                            3,189        hold repair
+Port buffers                          816          input and output buffering
+Clock tree buffers                    692          clock tree synthesis
+Total                                 53,884       against 16,000 planned
+====================================  ===========  ==========================================
+
+The hub buffers (8,344) and the timing changes (1,397) are the logic that the
+plan left out. The band repeaters alone (12,651) and the repair and hold
+cells (15,323) are the larger part of the overshoot. They follow from about
+1.3 m of band wire held to a 110 ps transition, which the plan sized at far
+fewer repeaters. At synthesis the unit holds 6 x 23,803 + 24,325 = 167,143
+standard cells, against about 160,000 in the requirements.
 
 3 Clocks, resets and modes
 ==========================
@@ -265,14 +289,14 @@ Depth  Cycles a triangle
 
 The queue needs 16 entries or more to meet the 3.45-cycle port bound, two
 more than the budget gives. Synthesis of the slice at the depths around it
-gave the cell counts in the following table (run 2).
+gave the standard-cell counts in the following table (run 2).
 
 =====  ======  ==============
 Depth  Cells   Against 24,000
 =====  ======  ==============
-16     23,634  -366
-17     23,808  -192
-18     24,570  +570
+16     23,629  -371
+17     23,803  -197
+18     24,565  +565
 =====  ======  ==============
 
 ``MISS_QUEUE_DEPTH`` is 17, the depth nearest the slice's 24,000 cells and
@@ -752,6 +776,16 @@ micron, and 2,164 / 29.2 = 74.1 um, rounded up to whole rows, gives 74.25 um.
 M2 is left to the cells and local wiring of the hub, because an M2 wire meets
 the 160 ps transition for only about 140 um.
 
+The 275 rows hold 2,164.8 wires at 80% use, so the count above leaves less
+than one wire spare. It also leaves out at least 8 nets that cross the same
+cut: ``clk``, ``lite_clk``, ``rst_n``, the ``scan_en`` tree and the top's
+scan chains 12 to 15. With them the band would need 276 rows (74.52 um) at
+80% use. The band is kept at 74.25 um, because these nets are few against the
+margin that the 80% rule holds back. The global route of run 15 ended 349
+tracks over its adjusted capacity, and detailed routing cleared that with no
+router marker and no DRC marker at sign-off, so run 15 is the run that covers
+this margin.
+
 The leaf-work pins sit on the south edge below the middle channel, which lies
 under the hub. Their 130 wires reach the band on M3, M5 and M7, which offer
 278 + 208 + 156 = 642 tracks across a 10 um channel.
@@ -966,8 +1000,8 @@ Static IR drop                     3% per rail, 1.0% slice, 2.0% top    sum 1.42
 Cycles a triangle, slice           at most 4.0                          3.422 (commit 6eccbb9)
 Cycles a triangle, unit            about 0.7 (bound 1.33, section 7)    1.458, not met (run 15)
 Gather hits in the workload        84% to 86%                           85.03% (run 15)
-Cells, slice                       24,000 planned                       23,808 (run 2)
-Cells, top                         24,331, corrected (section 2)        24,325 (run 15)
+Cells, slice                       24,000 planned                       23,803 (run 2)
+Cells, top                         16,000 planned, with repeaters       24,325 at synthesis, 53,884 routed (run 15)
 =================================  ===================================  =============================================
 
 14 RTL freeze
@@ -989,7 +1023,7 @@ leave out taps and fill.
 =============  ==========================  ==========================  ==========================
 Level          Synthesis                   Layout                      Outline
 =============  ==========================  ==========================  ==========================
-refit_slice    23,808 cells, 11,017        30,674 cells, 6,054.2 um2   180.198 x 91.80 um
+refit_slice    23,803 cells, 11,017        30,674 cells, 6,054.2 um2   180.198 x 91.80 um
                registers, 4,595.6 um2      (run 7)                     (0.0165 mm2)
 bvh_refit      24,325 cells and the six    53,884 cells, 8,358.0 um2   1,134.054 x 168.21 um
                slices, 9,675 registers,    (run 15)                    (0.1908 mm2)
