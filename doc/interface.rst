@@ -208,10 +208,13 @@ ACK     Clears DONE. In the DISCARD state it starts the drain (section
 START, STOP and ACK in one write act in that order.
 
 A STOP during a tag sweep sets ERROR with ERR_CODE 7 and enters DISCARD, and
-the sweep runs on. After ACK the unit drains, waits for the sweep to end, and
-then clears BUSY. A STOP during the sweep at the tag wrap also cancels the
-pass that START asked for, so the pass tag stays at 4095, and the next START
-runs the sweep again.
+the sweep runs on. ``leaf_ready`` is then high for the rest of the sweep, as in
+every DISCARD state (section 5). After ACK the unit drains, waits for the
+sweep to end, and then clears BUSY. A STOP during the sweep at the tag wrap
+also cancels the pass that START asked for, so the pass tag stays at 4095,
+and the next START runs the sweep again. The sweep after a core reset is a
+tag sweep too, and a STOP held across the reset always lands in it (section
+9.1).
 
 4.3 Access timing
 -----------------
@@ -264,12 +267,13 @@ Access caught by a core reset while crossing to the core side      9.1
 A beat is taken in a ``clk`` cycle with ``leaf_valid`` and ``leaf_ready`` both
 high. ``leaf_data`` holds one triangle: [31:0] vertex index 0, [63:32] vertex
 index 1, [95:64] vertex index 2, and [127:96] leaf node ID. ``leaf_ready`` is
-low while the unit is idle, in reset or sweeping. It is driven from a
-register and does not depend on ``leaf_valid`` or ``leaf_data`` in the same
-cycle. While a pass runs it is high while the unit's input has room for a
-beat, whichever slice owns the leaf. A beat whose slice is full is taken and
-waits at the input, and ``leaf_ready`` falls once the input holds two beats.
-In the DISCARD state ``leaf_ready`` is high, and beats are taken and dropped.
+low while the unit is idle, in reset or sweeping, except in the DISCARD
+state. It is driven from a register and does not depend on ``leaf_valid`` or
+``leaf_data`` in the same cycle. While a pass runs it is high while the
+unit's input has room for a beat, whichever slice owns the leaf. A beat
+whose slice is full is taken and waits at the input, and ``leaf_ready`` falls
+once the input holds two beats. In the DISCARD state ``leaf_ready`` is
+high, also while a tag sweep runs, and beats are taken and dropped.
 
 The leaf's children are its triangles, in stream order. A triangle that
 reaches its leaf takes the record slot given by the leaf's arrival count
@@ -441,17 +445,41 @@ root box, and then runs the tag sweep. The topology in the node memories is
 kept. While ``rst_n`` is low and during its two-cycle synchronised release,
 ``m_axi_rready``, ``m_axi_bready``, ``m_axi_arvalid``, ``m_axi_awvalid`` and
 ``m_axi_wvalid`` are low. ``leaf_ready`` stays low until the sweep has ended
-and a pass is started. The L1 side of the AXI4 port must be reset with
-``rst_n``, because AXI4 requires both ends of a link to be reset together.
-Software stops the traversal stream, writes STOP and ACK, and waits for BUSY
-to clear before a core reset of its own.
+and a pass is started, unless a held STOP enters DISCARD (below). The L1
+side of the AXI4 port must be reset with ``rst_n``, because AXI4 requires
+both ends of a link to be reset together. Software stops the traversal
+stream, writes STOP and ACK, and waits for BUSY to clear before a core reset
+of its own.
 
 An AXI4-Lite access that has been accepted but not yet passed to the core
-side when ``rst_n`` falls is held, and runs once the core reset has ended. An
-access caught while crossing to the core side is answered with SLVERR and has
-no effect. A ``TOPO`` write reaches its node memory 5 ``clk`` cycles after
-``s_axil_bvalid`` rises, and a core reset asserted before then may lose it,
-so software writes that ``TOPO`` word again.
+side when ``rst_n`` falls is held. It runs once the core side is out of
+reset, within 12 ``clk`` cycles after ``rst_n`` rises. It therefore always
+runs during the tag sweep that the reset starts, while BUSY is set, and a
+held write is answered and acts as section 4.2 gives for a busy unit. The
+outcome of each held write is listed in the following table.
+
+==================================  ========  ==========================================
+Held write                          Response  Outcome
+==================================  ========  ==========================================
+``CTRL`` with START                 OKAY      Ignored. No pass starts, and ``STATUS``
+                                              reads 0 after the sweep.
+``CTRL`` with STOP                  OKAY      ERROR, DISCARD and ERR_CODE 7 are set,
+                                              with ERR_NODE 0, and the sweep runs on.
+``TOPO``, ``VBASE_*``, ``RBASE_*``  SLVERR    No effect.
+==================================  ========  ==========================================
+
+A held STOP raises ``irq_done`` and ``leaf_ready`` within the same 12 cycles.
+``leaf_ready`` then stays high until ACK, so beats are taken and dropped for
+the rest of the sweep. ``STATUS`` reads 0x71D during the sweep and 0x70D after
+it. After ACK the unit drains and clears BUSY, and ``STATUS`` reads 0x704,
+with ``irq_done`` high until the next START.
+
+An access caught while crossing to the core side is answered with SLVERR and
+has no effect. A ``TOPO`` write reaches its node memory 5 ``clk`` cycles after
+``s_axil_bvalid`` rises, and a core reset asserted before then may lose it.
+Software therefore writes that ``TOPO`` word again once BUSY has cleared
+after the sweep, and does the same for a ``TOPO`` write answered with SLVERR
+across the reset.
 
 9.2 Register reset
 ------------------

@@ -37,6 +37,10 @@ module bvh_refit_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int LITE_RESET_CYCLES = 4;
   localparam int SWEEP_CYCLES      = 512;
+  localparam int HELD_RUN_CYCLES   = 12;
+
+  // slice goal at 85% hits (Specification, section 13)
+  localparam real SLICE_CYCLES_PER_TRIANGLE = 4.0;
 
   // ==========================================================================
   // Clocks and resets
@@ -373,6 +377,34 @@ module bvh_refit_tb;
       end
     end
   endtask
+
+  // ==========================================================================
+  // Port watch from a core reset release
+  // ==========================================================================
+  // Both outputs come from registers, so they are read at the falling edge.
+  bit     release_watch = 1'b0;
+  longint release_cycle = 0;
+  longint ready_rise    = -1;
+  longint irq_rise      = -1;
+  int     ready_high    = 0;
+  int     ready_low     = 0;
+  int     irq_low       = 0;
+
+  always @(negedge clk) begin
+    if (release_watch) begin
+      if (leaf_ready === 1'b1) begin
+        ready_high++;
+        if (ready_rise < 0) ready_rise = cycle - release_cycle;
+      end else if (ready_rise >= 0) begin
+        ready_low++;
+      end
+      if (irq_done === 1'b1) begin
+        if (irq_rise < 0) irq_rise = cycle - release_cycle;
+      end else if (irq_rise >= 0) begin
+        irq_low++;
+      end
+    end
+  end
 
   // procedures live in a class so that the simulator compiles each once
   class bench_runner;
@@ -872,6 +904,25 @@ module bvh_refit_tb;
       return scene;
     endfunction
 
+    // every leaf in one slice, triangle j of every leaf in turn
+    function automatic refit_scene build_one_slice(int unsigned scene_seed, int slice, int leaf_count,
+                                                   int triangles_per_leaf, int hit_percent);
+      refit_scene scene   = new(scene_seed, 1'b0);
+      int         lookups = 3 * triangles_per_leaf * leaf_count;
+      int         leaves [$];
+      for (int k = 0; k < leaf_count; k++) begin
+        int leaf = scene.allocate(slice);
+        scene.count_of[leaf] = triangles_per_leaf;
+        leaves.push_back(leaf);
+      end
+      void'(scene.build_tree(leaves, PLACE_RANDOM, 0, 1'b0));
+      scene.commit_all();
+      scene.plan(slice, lookups, (lookups * (100 - hit_percent) + 50) / 100);
+      for (int j = 0; j < triangles_per_leaf; j++)
+        foreach (leaves[k]) scene.add_triangle(leaves[k], WANT_ANY, WANT_ANY, WANT_ANY, 0);
+      return scene;
+    endfunction
+
     // random tree, counts, placement, order, gaps and values
     function automatic refit_scene build_random(int unsigned scene_seed, int leaf_count, bit with_stream = 1'b1);
       refit_scene  scene = new(scene_seed, 1'b1);
@@ -1194,6 +1245,25 @@ module bvh_refit_tb;
         check_rotation(target, 20);
         end_case();
       end
+
+      // The slice bench's hub returns a record credit one cycle after each
+      // message. Here the top's record credit loop and write master set the
+      // rate of a slice that carries the whole stream.
+      begin_case("one_slice_stream");
+      scene = build_one_slice(32'd2, 0, 64, 4, 85);
+      configure(scene, 40'h01_0000_0000, 40'h02_0000_0000);
+      run_pass(scene);
+      begin
+        int  triangles           = scene.model.triangles.size();
+        real cycles_per_triangle = real'(last_beat_cycle - first_beat_cycle + 1) / real'(triangles);
+        $display("one_slice: %0d triangles in slice 0, %0d record writes, %0.2f%% hits, stream %0d cycles, %0.3f cycles a triangle",
+                 triangles, scene.model.records.size(), 100.0 * (1.0 - real'(pass_reads()) / real'(3 * triangles)),
+                 last_beat_cycle - first_beat_cycle + 1, cycles_per_triangle);
+        if (cycles_per_triangle > SLICE_CYCLES_PER_TRIANGLE)
+          fail($sformatf("one slice takes %0.3f cycles a triangle, above the slice goal of %0.1f", cycles_per_triangle,
+                         SLICE_CYCLES_PER_TRIANGLE));
+      end
+      end_case();
     endtask
 
     // ==========================================================================
@@ -1467,6 +1537,122 @@ module bvh_refit_tb;
     endtask
 
     // ==========================================================================
+    // Accesses held across a core reset
+    // ==========================================================================
+    // the register clock edge that completes a write's AW and W handshakes,
+    // judged at the falling core clock edge before it
+    task automatic wait_write_taken();
+      bit address_taken = 1'b0;
+      bit data_taken    = 1'b0;
+      int waited        = 0;
+      while (!(address_taken && data_taken)) begin
+        wait_lite_phase(1'b0);
+        if (s_axil_awvalid && s_axil_awready === 1'b1) address_taken = 1'b1;
+        if (s_axil_wvalid && s_axil_wready === 1'b1) data_taken = 1'b1;
+        waited++;
+        if (waited > 100) begin
+          fail("write to hold across a core reset was not taken");
+          return;
+        end
+      end
+      @(posedge lite_clk);
+    endtask
+
+    function automatic void watch_release();
+      release_cycle = cycle;
+      ready_rise    = -1;
+      irq_rise      = -1;
+      ready_high    = 0;
+      ready_low     = 0;
+      irq_low       = 0;
+      release_watch = 1'b1;
+    endfunction
+
+    // rst_n falls half a core cycle after the write is taken, before the
+    // register block can pass it to the core side, so the write is held
+    task automatic hold_across_core_reset(logic [15:0] address, logic [31:0] data, logic [1:0] expected,
+                                          int reset_cycles, string what);
+      logic [1:0] response;
+      bit         done;
+      lite_take();
+      fork
+        u_lite.write(address, data, 4'hF, response, done);
+        begin
+          wait_write_taken();
+          pulse_core_reset(reset_cycles);
+          watch_release();
+        end
+      join
+      lite_owned = 1'b0;
+      if (!done) fail($sformatf("%s: no response", what));
+      else if (response !== expected) fail($sformatf("%s answered %b, expected %b", what, response, expected));
+    endtask
+
+    // a held STOP acts in the sweep and leaves the unit in DISCARD until ACK
+    task automatic expect_held_stop(string what);
+      logic [31:0] status;
+      int          beats = taken_beats.size();
+      int          reads = u_memory.read_log.size();
+      pass_tag = '0;
+      vbase    = '0;
+      rbase    = '0;
+      read_status(status);
+      if (status !== 32'h71D)
+        fail($sformatf("%s: STATUS in the sweep %s, expected %s", what, status_text(status), status_text(32'h71D)));
+
+      // beats in the sweep taken and dropped
+      stream_closed = 1'b0;
+      for (int k = 0; k < 3; k++) push_beat({32'h0000_0000, 32'h7E00_0000 + k, 32'h7E00_0000 + k, 32'h7E00_0000 + k}, 0);
+      wait_stream_empty(200);
+      if (taken_beats.size() != beats + 3) fail($sformatf("%s: beats not taken in the sweep", what));
+
+      // the sweep runs its full length
+      forever begin
+        read_status(status);
+        if (status[SWEEP] === 1'b0 || cycle - release_cycle > 8 * SWEEP_CYCLES) break;
+        if (status !== 32'h71D)
+          fail($sformatf("%s: STATUS in the sweep %s, expected %s", what, status_text(status), status_text(32'h71D)));
+      end
+      expect_sweep_length(cycle - release_cycle, what);
+      $display("%s: irq_done rose %0d and leaf_ready %0d cycles after the release, leaf_ready high in %0d of the %0d cycles up to the first STATUS without SWEEP",
+               what, irq_rise, ready_rise, ready_high, cycle - release_cycle);
+      if (status !== 32'h70D)
+        fail($sformatf("%s: STATUS after the sweep %s, expected %s", what, status_text(status), status_text(32'h70D)));
+      expect_reg(ERR_NODE, 32'd0, "ERR_NODE after a held STOP");
+      expect_reg(PASS_TAG, 32'd0, "PASS_TAG after a held STOP");
+      if (irq_rise < 0 || irq_rise > HELD_RUN_CYCLES)
+        fail($sformatf("%s: irq_done rose %0d cycles after the release, expected 1 to %0d", what, irq_rise,
+                       HELD_RUN_CYCLES));
+      if (ready_rise < 0 || ready_rise > HELD_RUN_CYCLES)
+        fail($sformatf("%s: leaf_ready rose %0d cycles after the release, expected 1 to %0d", what, ready_rise,
+                       HELD_RUN_CYCLES));
+      if (ready_low != 0 || irq_low != 0)
+        fail($sformatf("%s: before ACK leaf_ready was low for %0d and irq_done for %0d cycles after rising", what,
+                       ready_low, irq_low));
+      if (u_memory.read_log.size() != reads) fail($sformatf("%s: vertex reads for dropped beats", what));
+
+      // ACK drains to idle, ERROR kept
+      release_watch = 1'b0;
+      reg_write(CTRL, ACK);
+      stream_closed = 1'b1;
+      wait_idle(2000, what);
+      expect_status(32'h704, {what, ": after ACK"});
+      @(negedge clk);
+      if (irq_done !== 1'b1) fail($sformatf("%s: irq_done low while ERROR is set", what));
+      if (leaf_ready !== 1'b0) fail($sformatf("%s: leaf_ready high after the drain", what));
+    endtask
+
+    // a held START, TOPO or base write leaves the unit as the reset left it
+    task automatic expect_held_ignored(string what);
+      after_core_reset(what);
+      release_watch = 1'b0;
+      $display("%s: leaf_ready high in %0d of %0d cycles after the release, irq_done %s", what, ready_high,
+               cycle - release_cycle, (irq_rise < 0) ? "low throughout" : $sformatf("rose at %0d", irq_rise));
+      if (ready_high != 0) fail($sformatf("%s: leaf_ready high in %0d cycles of the sweep", what, ready_high));
+      if (irq_rise >= 0) fail($sformatf("%s: irq_done rose %0d cycles after the release", what, irq_rise));
+    endtask
+
+    // ==========================================================================
     // Run: resets (DR-06, DR-07, first access after each reset)
     // ==========================================================================
     task automatic test_resets();
@@ -1584,6 +1770,45 @@ module bvh_refit_tb;
       after_core_reset("both resets");
       write_bases(40'h00_0100_0000, 40'h00_0C00_0000);
       run_pass(scene);
+      end_case();
+
+      // writes taken on the register side and held when rst_n falls
+      other = build_random(32'd63, 24);
+      configure(other, 40'h00_0100_0000, 40'h00_0200_0000);
+
+      begin_case("stop_held_across_core_reset");
+      for (int extra = 0; extra < 2; extra++) begin
+        string what = $sformatf("STOP held across a core reset of %0d cycles", CORE_RESET_CYCLES + extra);
+        hold_across_core_reset(CTRL, STOP, OKAY, CORE_RESET_CYCLES + extra, what);
+        expect_held_stop(what);
+      end
+      write_bases(40'h00_0100_0000, 40'h00_0200_0000);
+      load_vertices(other);
+      run_pass(other);
+      end_case();
+
+      begin_case("start_held_across_core_reset");
+      hold_across_core_reset(CTRL, START, OKAY, CORE_RESET_CYCLES + 1, "START held across a core reset");
+      expect_held_ignored("START held across a core reset");
+      end_case();
+
+      // a child count of 0, had it been stored, would end the pass with error 1
+      begin_case("topo_write_held_across_core_reset");
+      begin
+        logic [31:0] leaf = other.model.triangles[0].leaf;
+        hold_across_core_reset(TOPO + 16'(4 * leaf[10:0]), 32'd0, SLVERR, CORE_RESET_CYCLES,
+                               "TOPO write held across a core reset");
+      end
+      expect_held_ignored("TOPO write held across a core reset");
+      write_bases(40'h00_0100_0000, 40'h00_0200_0000);
+      load_vertices(other);
+      run_pass(other);
+      end_case();
+
+      begin_case("vbase_write_held_across_core_reset");
+      hold_across_core_reset(VBASE_LO, 32'h0123_4560, SLVERR, CORE_RESET_CYCLES + 1,
+                             "VBASE_LO write held across a core reset");
+      expect_held_ignored("VBASE_LO write held across a core reset");
       end_case();
     endtask
 
