@@ -16,6 +16,7 @@ module axi_write_master
 
   input  logic [SLICES-1:0]                  record_valid,
   input  logic [SLICES-1:0][RECORD_BITS-1:0] record_data,
+  input  logic [SLICES-1:0]                  record_second,
   output logic [SLICES-1:0]                  record_pop,
 
   output logic [39:0]                        m_axi_awaddr,
@@ -39,6 +40,7 @@ module axi_write_master
 
   localparam logic [COUNT_BITS-1:0] COUNT_FULL = '1;
 
+  logic [SLICES-1:0]            request;
   logic [SLICES-1:0]            grant;
   logic [SLICES-1:0]            last_winner;
   logic [SLICES-1:0]            above;
@@ -62,7 +64,6 @@ module axi_write_master
 
   logic [SLICES-1:0]            grant_q;
   logic [SLICES-1:0]            last_q;
-  logic [SLICES-1:0]            popped_q;
   logic [1:0]                   w_pending_q;
   logic [1:0]                   a_pending_q;
   logic                         load_pointer_q;
@@ -79,12 +80,14 @@ module axi_write_master
 
   // record pick
   // The winner is registered and selected from in the next cycle, and the
-  // taken record leaves its buffer one cycle after that. A buffer stays out
-  // of the pick while its head shows a held, taken or leaving record. The
-  // order runs on from the held winner, or from the last one once it is
-  // taken.
+  // taken record leaves its buffer at the end of that cycle. The held winner
+  // asks again only with a second record behind its head, which is the head
+  // in the next cycle if this one is taken. The request therefore reads only
+  // the buffers' flag registers. The order runs on from the held winner, or
+  // from the last one once it is taken.
   assign pick_open   = grant_q == '0 || load;
   assign last_winner = (grant_q != '0) ? grant_q : last_q;
+  assign request     = (record_valid & ~grant_q) | (record_second & grant_q);
 
   always_comb begin
     for (int i = 0; i < SLICES; i++) begin
@@ -93,24 +96,24 @@ module axi_write_master
   end
 
   round_robin #(.REQUESTERS(SLICES)) u_arbiter (
-    .request(record_valid & ~grant_q & ~popped_q),
+    .request(request),
     .above  (above),
     .grant  (grant)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_q  <= '0;
-      last_q   <= '0;
-      popped_q <= '0;
+      grant_q <= '0;
+      last_q  <= '0;
     end else begin
       if (pick_open)     grant_q <= grant;
       if (grant_q != '0) last_q  <= grant_q;
-      popped_q <= load ? grant_q : '0;
     end
   end
 
-  assign record_pop = popped_q;
+  // The pop is decoded from registers alone, the grant and the staging and
+  // count state behind load.
+  assign record_pop = load ? grant_q : '0;
 
   // record select
   always_comb begin

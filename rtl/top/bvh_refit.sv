@@ -328,6 +328,7 @@ module bvh_refit
 
   logic [SLICES-1:0]                record_valid;
   logic [SLICES-1:0][234:0]         record_data;
+  logic [SLICES-1:0]                record_second;
   logic [SLICES-1:0]                record_pop;
 
   logic                             steer_error_valid;
@@ -375,6 +376,7 @@ module bvh_refit
     .upd_in_credit (upd_in_credit),
     .record_valid  (record_valid),
     .record_data   (record_data),
+    .record_second (record_second),
     .record_pop    (record_pop),
     .root_valid    (root_valid),
     .root_box      (root_box),
@@ -422,6 +424,7 @@ module bvh_refit
     .pass_tag     (pass_tag),
     .record_valid (record_valid),
     .record_data  (record_data),
+    .record_second(record_second),
     .record_pop   (record_pop),
     .m_axi_awaddr (m_axi_awaddr),
     .m_axi_awlen  (m_axi_awlen),

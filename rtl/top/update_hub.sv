@@ -20,6 +20,7 @@ module update_hub
 
   output logic [SLICES-1:0]                  record_valid,
   output logic [SLICES-1:0][RECORD_BITS-1:0] record_data,
+  output logic [SLICES-1:0]                  record_second,
   input  logic [SLICES-1:0]                  record_pop,
 
   output logic                               root_valid,
@@ -29,11 +30,20 @@ module update_hub
   output logic                               idle
 );
 
+  localparam int RECORD_DEPTH = 3;
+  localparam int SPARE_BITS   = $clog2(RECORD_DEPTH - REC_CREDITS + 1);
+  localparam int OWED_BITS    = $clog2(REC_CREDITS + 1);
+
   logic [SLICES-1:0][SLICES+1:0]          completion_target;
   logic [SLICES-1:0][COMPLETION_BITS-1:0] completion_data;
   logic [SLICES-1:0]                      completion_pop;
   logic [SLICES-1:0]                      record_empty;
   logic [SLICES-1:0]                      completion_empty;
+  // the crossbar needs no second-entry flag
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SLICES-1:0]                      completion_second;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLICES-1:0]                      record_credit;
   logic [SLICES-1:0][1:0]                 credit_q;
   logic                                   crossbar_idle;
 
@@ -68,7 +78,11 @@ module update_hub
     end
 
     // Record writes are not latency-critical, so they land in the tail.
-    credit_buffer #(.WIDTH(RECORD_BITS), .LAND_IN_HEAD(1'b0)) u_record (
+    credit_buffer #(
+      .WIDTH       (RECORD_BITS),
+      .LAND_IN_HEAD(1'b0),
+      .TAIL_DEPTH  (RECORD_DEPTH - 1)
+    ) u_record (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
@@ -78,8 +92,34 @@ module update_hub
       .pop        (record_pop[k]),
       .head_flags (record_valid[k]),
       .head_data  (record_data[k]),
+      .second     (record_second[k]),
       .empty      (record_empty[k])
     );
+
+    // early record credits
+    // The record buffer has RECORD_DEPTH places, and the slice's credits
+    // stand for REC_CREDITS of them. A landed record is answered with a
+    // credit in the next cycle while one of the other places is spare, and
+    // otherwise when a record leaves. The landing is registered first, so
+    // that the link ends in flip-flops as before. The record credit loop is
+    // then 5 cycles long, and no longer runs through the write master.
+    logic                  landed_q;
+    logic [OWED_BITS-1:0]  owed_q;
+    logic [SPARE_BITS-1:0] spare_q;
+
+    assign record_credit[k] = (owed_q != '0 || landed_q) && (spare_q != '0 || record_pop[k]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        landed_q <= 1'b0;
+        owed_q   <= '0;
+        spare_q  <= SPARE_BITS'(RECORD_DEPTH - REC_CREDITS);
+      end else begin
+        landed_q <= record_write;
+        owed_q   <= owed_q + OWED_BITS'(landed_q) - OWED_BITS'(record_credit[k]);
+        spare_q  <= spare_q + SPARE_BITS'(record_pop[k]) - SPARE_BITS'(record_credit[k]);
+      end
+    end
 
     credit_buffer #(.WIDTH(COMPLETION_BITS), .FLAG_BITS(SLICES + 2)) u_completion (
       .clk        (clk),
@@ -91,6 +131,7 @@ module update_hub
       .pop        (completion_pop[k]),
       .head_flags (completion_target[k]),
       .head_data  (completion_data[k]),
+      .second     (completion_second[k]),
       .empty      (completion_empty[k])
     );
   end
@@ -101,7 +142,7 @@ module update_hub
       credit_q <= '0;
     end else begin
       for (int k = 0; k < SLICES; k++) begin
-        credit_q[k] <= {completion_pop[k], record_pop[k]};
+        credit_q[k] <= {completion_pop[k], record_credit[k]};
       end
     end
   end
