@@ -241,37 +241,103 @@ yet covered.
        mid-stream followed by ACK and a pass checked to contain only its own
        triangles.
 
-2 Changes not yet reviewed
-==========================
+2 Review of later changes
+=========================
 
-The points in the following table arose while the design was built and have
-not had this review.
+The changes that arose while the design was built were reviewed in the same
+way, by a reviewer who had no part in them and was given the requirements,
+the specification, the Interface Specification and the changes. The review
+covered the band of 74.25 um and the strip at 6.74 : 1, the top's cell count
+against its plan, an AXI4-Lite access at a core reset alone, ``TOPO`` child
+counts of 5 to 7 and the unit's throughput. It reported six faults, listed
+in the following table with the same columns as above. No fault was found
+for child counts of 5 to 7, whose bench case is named in the last row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 6 30 8 28 28
 
-   * - Change
-     - Reason and place
-   * - Band of 74.25 um from 2,164 wires, strip at 6.74 : 1 against about
-       7 : 1
-     - The plan's band count left out the traffic between the register
-       block and the hub (355 wires with the root box). Carrying the bases
-       and the root box as 32-bit words would recover about 7 : 1, and is
-       open (Specification, section 9.1).
-   * - Top of 24,331 cells against 16,000
-     - The hub buffers behind two credits of each class and slice were not
-       in the estimate (Specification, section 2).
-   * - ``MISS_QUEUE_DEPTH`` of 17 against about 14
-     - The gather unit bench needs 16 or more for the port bound, and 17 is
-       nearest the slice's 24,000 cells (Specification, section 4.2).
-   * - AXI4-Lite access at a core reset alone
-     - An access held on the ``lite_clk`` side runs after the reset, and only
-       one caught while crossing is answered with SLVERR (Interface
-       Specification, section 9.1).
-   * - ``TOPO`` child count of 5 to 7
-     - Stored and counted as written, with undefined record contents
-       (Interface Specification, section 4.1). No bench case covers it yet.
-   * - Unit throughput of 1.458 cycles a triangle against about 0.7
-     - Bounded by the AXI4 write data channel at 1.33 (Specification,
-       section 7). Open.
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - All 256 triangles of a stream (64 leaves, 85% hits) belong to slice
+       0. The top takes 4.492 cycles a triangle, above the slice's 4.0,
+       because the record credit loop takes 8 cycles, not about 4, and the
+       write master takes one record every 3 cycles from one buffer. The
+       slice bench, whose hub stand-in answers at once, does not show it.
+     - serious
+     - Early record credits at the hub and a same-buffer pick (commit
+       64ca7a6, Specification, sections 4.5, 5.2, 5.3 and 7).
+     - Top bench ``passes``, case ``one_slice_stream``, 3.820 cycles a
+       triangle (commit 64ca7a6).
+   * - R3-2
+     - A STOP write is accepted on the ``lite_clk`` side and ``rst_n`` falls
+       while it crosses. It runs during the reset sweep, enters DISCARD with
+       error 7, and ``leaf_ready`` is high in 512 of the 522 sweep cycles,
+       against the Interface Specification, which kept ``leaf_ready`` low
+       while sweeping.
+     - medium
+     - The outcome is specified (Interface Specification, sections 4.2, 5
+       and 9.1). The RTL is unchanged, because software stops the stream
+       before a core reset (Integration Notes, section 2.3).
+     - Top bench ``resets``, case ``stop_held_across_core_reset`` with
+       8- and 9-cycle resets.
+   * - R3-3
+     - A held START, TOPO or VBASE write lands in the sweep 9 cycles after
+       the reset. TOPO and VBASE are answered SLVERR and START starts no
+       pass, where the document said only that the access runs after the
+       reset.
+     - minor
+     - Specified with a table of each held write (Interface Specification,
+       section 9.1).
+     - Top bench ``resets``, cases ``start_held_across_core_reset``,
+       ``topo_write_held_across_core_reset`` and
+       ``vbase_write_held_across_core_reset``.
+   * - R3-4
+     - The plan's 16,000 top cells included the band repeaters, port and
+       hold buffers, which alone come to 17,389 in the routed top. The hub
+       buffers explain only 22% of the overshoot, so the stated reason did
+       not explain the figure.
+     - medium
+     - The routed top is split by the step that adds its cells and compared
+       with the plan like with like (Specification, section 2).
+     - Routed netlist of run 15, counted by cell name.
+   * - R3-5
+     - The synthesis counts 23,808 and 24,331 include five SRAMs and six
+       slice instances, while sign-off's 23,803 and 24,325 do not, and one
+       limit was compared with the other.
+     - minor
+     - Standard-cell counts throughout (Specification, sections 2, 4.2, 13
+       and 14).
+     - Synthesis reports and ``runs/signoff.csv``.
+   * - R3-6
+     - The band's 275 rows hold 2,164.8 wires at 80% use against the 2,164
+       counted, and the count leaves out ``clk``, ``lite_clk``, ``rst_n``,
+       the ``scan_en`` tree and top chains 12 to 15. With them the band
+       needs 74.52 um.
+     - minor
+     - The margin and the nets left out are stated, and the band is kept
+       (Specification, section 9.2).
+     - Routing of run 15 without a router or DRC marker, and of each later
+       top run.
+   * - R3-7
+     - No finding. A root of 3 children over leaves of 5 and 7 triangles
+       and a node of 6 children ends DONE with 27 record writes, none
+       outside the loaded records.
+     - none
+     - The behaviour of child counts 5 to 7 is specified exactly
+       (Interface Specification, section 4.1).
+     - Top bench ``errors``, cases ``topo_child_counts_5_to_7`` and
+       ``error_2_eighth_triangle_at_seven_children``.
+
+The node update pipeline's protocol model now takes the RTL's order, a
+pending replay ahead of an inbound arrival, and found no error, deadlock or
+starvation at its sizes (Protocol Models, section 3). The message model still
+serves an inbound arrival first, which the Protocol Models document states.
+
+The record path change of commit 64ca7a6 was reviewed on its own, and its
+findings are listed below.
+

@@ -86,10 +86,13 @@ record write before its AW, so the L1 must accept W ahead of AW (Interface
 Specification, section 6.2).
 
 The AXI4-Lite master is reset with ``lite_rst_n`` only. A transfer that it
-has outstanding when a core reset alone begins is held and runs after the
-reset, unless the reset catches it while it crosses to the core side, when it
-is answered with SLVERR and has no effect (Interface Specification, section
-9.1).
+has outstanding when a core reset alone begins is held and runs within 12
+``clk`` cycles after ``rst_n`` rises, inside the reset sweep, unless the reset
+catches it while it crosses to the core side, when it is answered with SLVERR
+and has no effect. A held write therefore meets a busy unit: START is
+ignored, a STOP enters DISCARD with error 7, and other writes are answered
+with SLVERR (Interface Specification, section 9.1). Software that follows
+section 2.3 has no transfer outstanding at a core reset.
 
 2.3 Software quiesce before a core reset
 ----------------------------------------

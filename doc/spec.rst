@@ -381,22 +381,28 @@ inbound side has 4 places (``IN_CREDITS``), an input register and a 3-entry
 queue, and returns an ``upd_in_credit`` pulse as each arrival leaves it.
 
 A credit loop takes about 4 cycles (message register, hub register, credit
-register, counter update). The credits needed to keep one slice at the gather
-bound of 3.45 cycles a triangle are derived in the following table. The
-counts held after reset (Interface Specification, section 10.1) are at least
-these.
+register, counter update), and the record-write loop 5, because the hub
+registers a landed record before it answers it (section 5.2). The credits
+needed to keep one slice at the gather bound of 3.45 cycles a triangle are
+derived in the following table. The counts held after reset (Interface
+Specification, section 10.1) are at least these.
 
-=============  ========================================  ====================
-Credit         Messages a cycle                          Needed over 4 cycles
-=============  ========================================  ====================
-Leaf           1 / 3.45 = 0.29                           2
-Record write   1.33 / 3.45 = 0.39                        2
-Completion     0.33 / 3.45 = 0.10                        1
-Inbound        at most 0.5 (one arrival per 2 cycles)    2
-=============  ========================================  ====================
+=============  ========================================  =====  ========
+Credit         Messages a cycle                          Loop   Needed
+=============  ========================================  =====  ========
+Leaf           1 / 3.45 = 0.29                           4      2
+Record write   1.33 / 3.45 = 0.39                        5      2
+Completion     0.33 / 3.45 = 0.10                        4      1
+Inbound        at most 0.5 (one arrival per 2 cycles)    4      2
+=============  ========================================  =====  ========
 
-The write master shares one beat a cycle among six slices, which holds each
-slice well below the record-write rate above.
+Until commit 64ca7a6 the record-write loop ran through the write master's
+pick and pop and took 8 cycles, so two credits let a slice send one record
+every 4 cycles. A stream whose triangles all belonged to one slice then took
+4.492 cycles a triangle in the top, above the slice's 4.0, while the slice
+bench, whose stand-in for the hub answers at once, measured 3.422. The top
+bench's case ``one_slice_stream`` holds this to 4.0 and measures 3.820 since
+that commit.
 
 4.6 Pending completions, sweep and status
 -----------------------------------------
@@ -456,9 +462,15 @@ with error 3. In the DISCARD state it takes and drops every beat.
 5.2 Update hub and crossbar
 ---------------------------
 
-Each slice link lands in two buffers of two entries, one for record writes
-and one for completions, so that each class has the room that its two credits
-stand for. The head of the completion buffer is the hub input register of the
+Each slice link lands in two buffers, one for record writes and one for
+completions. The completion buffer has two entries, the room that the
+slice's two completion credits stand for. The record buffer has three, a
+head and a queue of two behind it, for the slice's two record credits. The
+hub registers each landed record and answers it with a credit in the next
+cycle while one of the other places is spare, and otherwise when a record
+leaves, so the record credit loop does not run through the write master.
+Two counters a slice hold the credits owed and the spare places. The head of
+the completion buffer is the hub input register of the
 completion path. A completion's target (parent slice, root or invalid parent)
 is decoded as it lands and kept in the buffer's flags. The 6x6 crossbar has a
 round-robin arbiter and an output register for each slice, and its arbiters
@@ -482,7 +494,11 @@ They leave in arrival order.
 
 The write master picks a record write from the six hub buffers in round-robin
 order, registers the winner and selects from it in the next cycle, and takes
-one record a cycle into two staging entries. Each entry drives AW and W with
+one record a cycle into two staging entries. The taken record leaves its
+buffer at the end of the cycle in which it is taken. The held winner asks
+again when its buffer holds a second record behind the head, so one buffer
+can give a record every cycle, and the request reads only the buffers' flag
+registers. Each entry drives AW and W with
 independent handshakes, and W may leave up to one cycle ahead of its AW. A
 record reaches W two cycles later than in the plan. The master builds the beat
 of section 6.2 of the Interface Specification with the current pass tag,
@@ -593,16 +609,24 @@ arrival at its leaf and 1/4 + 1/16 + ... = 1/3 of a node arrival, 1.33
 arrivals in all. The bounds at 85% gather hits are listed in the following
 table.
 
-=======================  ===========================  =====================================
-Resource                 Demand per triangle          Bound
-=======================  ===========================  =====================================
-Gather cache port        3 reads and 0.45 fills       3.45 cycles a triangle in a slice
-Node memory port         1.33 reads and 1.33 writes   2.67 cycles a triangle in a slice
-Six slices together      3.45 / 6                     0.58 cycles a triangle in the unit
-Leaf-work stream         1 beat                       1.0 cycle a triangle in the unit
-AXI4 write data channel  1.33 beats                   1.33 cycles a triangle in the unit
-AXI4 read data channel   0.45 beats                   0.45 cycles a triangle in the unit
-=======================  ===========================  =====================================
+=========================  ===========================  =====================================
+Resource                   Demand per triangle          Bound
+=========================  ===========================  =====================================
+Gather cache port          3 reads and 0.45 fills       3.45 cycles a triangle in a slice
+Node memory port           1.33 reads and 1.33 writes   2.67 cycles a triangle in a slice
+Record credits of a slice  1.33 records, 2 credits      3.33 cycles a triangle in a slice
+                           over a 5-cycle loop
+Six slices together        3.45 / 6                     0.58 cycles a triangle in the unit
+Leaf-work stream           1 beat                       1.0 cycle a triangle in the unit
+AXI4 write data channel    1.33 beats                   1.33 cycles a triangle in the unit
+AXI4 read data channel     0.45 beats                   0.45 cycles a triangle in the unit
+=========================  ===========================  =====================================
+
+The record credits bind only a stream whose triangles fall in few slices.
+Until commit 64ca7a6 their loop took 8 cycles (5.33 cycles a triangle), and
+the write master took at most one record every 3 cycles from one hub buffer
+(4.0), so a slice that carried the whole stream missed its own goal in the
+top (section 4.5).
 
 The workload run of each testbench prints ``FIGURE cycles_per_triangle`` and
 ``FIGURE gather_hit_pct``. Cycles a triangle are the cycles from the first to
@@ -614,21 +638,51 @@ the following table.
 =====================  ==========  ========  ==========================================
 Figure                 Goal        Measured  Run
 =====================  ==========  ========  ==========================================
-Slice, cycles a        at most     3.422     slice bench, ``workload``, commit 6eccbb9
-triangle               4.0
-Unit, cycles a         about 0.7   1.458     top bench, ``workload``, commit 6eccbb9,
-triangle                                     the same at commit 8041806
+Slice, cycles a        at most     3.422     slice bench, ``workload``, commit 64ca7a6
+triangle               4.0                   (unchanged since commit 6eccbb9)
+Slice in the top,      at most     3.820     top bench, ``passes``, case
+one slice's stream     4.0                   ``one_slice_stream``, commit 64ca7a6
+Unit, cycles a         about 0.7   1.433     top bench, ``workload``, commit 64ca7a6
+triangle                                     (1.458 at the RTL freeze)
 Gather hits            84% to 86%  85.03%    both workload runs above
 =====================  ==========  ========  ==========================================
 
-The slice meets its goal. The unit misses its goal of about 0.7 cycles a
-triangle by a factor of two, and the miss is open. The goal is the six
-slices taken together, but the write data channel carries one record write
-per arrival. The workload run wrote 4,095 records for 3,072 triangles, which
-bounds the unit at 1.33 cycles a triangle, and the leaf-work stream alone
-would bound it at 1.0. The measured 1.458 lies 0.13 above the write channel's
-bound, and that remainder has not been analysed yet. The goal is kept as
-stated.
+The slice meets its goal, also when it carries the whole stream in the top.
+The unit misses its goal of about 0.7 cycles a triangle by a factor of two,
+and the miss is open. The goal is the six slices taken together, but the
+write data channel carries one 256-bit record beat for each arrival, 1.33 a
+triangle, and the leaf-work stream one beat for each triangle. No record
+format fits two child boxes of 192 bits into one beat, so no change within
+the Interface Specification's records can bring the unit under 1.33, and the
+stream alone holds it at 1.0.
+
+The top bench can count every cycle of the workload window by the state of
+the W channel and of the stream (``make bench-account``, Cycle Account of the
+Top Workload Run). At the RTL freeze it showed that 0.125 of the 0.13 cycles
+a triangle above the write bound came from the start of the pass. The
+workload makes the first 96 lookups of every slice miss, and until records
+flow the stream waits on the read channel. After the first fifth of the
+window the W channel carried a beat in 97.6% of cycles.
+
+Three changes of the record path were tried against that account and the
+bounds above, each judged on both testbenches before any layout (Throughput
+Attempts on the Record Path). They are listed in the following table.
+
+=======  ==========================================  ==========  ==========  ========
+Attempt  Change                                      Unit        One slice   Kept
+=======  ==========================================  ==========  ==========  ========
+1        the write master picks the same buffer      1.448       4.207       no
+         again when it holds a second record
+2        three places in each hub record buffer,     1.442       3.824       no
+         credits answered early at the hub
+3        attempts 1 and 2 together                   1.433       3.820       yes
+=======  ==========================================  ==========  ==========  ========
+
+Attempt 3 removes the record path from the steady state: after the first
+fifth of the window the W channel is idle for 18 cycles, against 86 before.
+It costs 1,785 standard cells at synthesis, nearly all of them the third
+place of the six record buffers. The remaining 0.10 cycles a triangle above
+1.33 are the start of the pass, which the read channel holds.
 
 8 Timing budgets
 ================
@@ -1007,14 +1061,24 @@ Cells, top                         16,000 planned, with repeaters       24,325 a
 14 RTL freeze
 =============
 
-The RTL is frozen at commit 40d927a, the last commit that changed a file
-under ``rtl/``. Both levels have since been taken to GDS on it and have
+The RTL was frozen at commit 40d927a. Both levels have since been taken to GDS on it and have
 had a whole sign-off run each. The slice passed (run 7), and the top passed
 every check but the unit's throughput goal, which the architecture bounds
-at 1.33 cycles a triangle (section 7, run 15). No report, review finding or
-test has asked for a further RTL change. A later RTL change needs a reason from a
+at 1.33 cycles a triangle (section 7, run 15). A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and is recorded with
-that reason.
+that reason. The changes after the freeze are listed in the following table.
+
+=========  ===========================  ===============================================
+Commit     Change                       Reason
+=========  ===========================  ===============================================
+64ca7a6    record path of the top:      the top bench's ``one_slice_stream`` measured
+           same-buffer pick, three      4.492 cycles a triangle against the slice's 4.0
+           places in each hub record    (review finding R3-1), and the unit 1.458; after
+           buffer, early credits        it 3.820 and 1.433 (section 7)
+=========  ===========================  ===============================================
+
+The change touches the top alone, so the slice's layout and its sign-off
+stand. The top was taken to GDS again on it.
 
 The measured size of both levels at the freeze is listed in the following
 table. Synthesis areas are those of the standard cells alone. Layout counts
