@@ -65,8 +65,8 @@ completion buffers keep their two places.
 A variant that answered the credit from the link wire in the same cycle (a
 4-cycle loop) gave 1.442 at three places, the same figure, so the registered
 landing was kept. A variant with four places and the direct credit gave
-1.440 for 4,662 more cells than ac0dd48. With the pick of ac0dd48 a one-slice stream with its triangles
-leaf by leaf stayed at 4.027.
+1.440 for 4,662 more cells than ac0dd48. With the pick of ac0dd48, a
+one-slice stream with its triangles leaf by leaf stayed at 4.027.
 
 Attempt 3: both changes
 -----------------------
@@ -114,14 +114,21 @@ Worst slack estimate, ps                 +35.8      -12.8      +5.2       +16.9
 =======================================  =========  =========  =========  =========
 
 ``latency-bad-limit`` ended in ``LATENCY FAIL`` in every attempt, as it
-must. The worst slack estimate moves between runs on logic that no attempt
+must. The sign-off command's design, bench, coverage and mutants groups
+(``--only design,bench,coverage,mutants``) passed on the copy of each
+attempt. Each caught 29 of 30 mutants and 19 of 20 in control logic, with
+the same two survivors in unchanged code as the top sign-off of run 15, and
+line coverage stayed at 99.08% to 99.09%.
+
+The worst slack estimate moves between runs on logic that no attempt
 changes. In attempt 1 it lies on the path from the register block's request
-register into ``pass_tag_q`` of the pass control, and in a three-place
-variant of attempt 3 it lay on the completion buffer's head flags (-32.4 ps).
-The estimate therefore cannot rank the attempts. Its figures for the changed
-logic in attempt 3 are +176.0 ps into the record queue's count, +328.7 ps
-into ``credit_q`` and +354.7 ps into a record head's clock gate enable, and
-the write master's worst end stays at +42.3 ps.
+register into ``pass_tag_q[0]`` of the pass control, an end that had
++137.2 ps at ac0dd48. In a three-place variant of attempt 3 it lay on the
+completion buffer's head flags (-32.4 ps). The estimate therefore cannot
+rank the attempts. Its figures for the changed logic in attempt 3 are
++176.0 ps into the record queue's count, +328.7 ps into ``credit_q`` and
++354.7 ps into a record head's clock gate enable, and the write master's
+worst end stays at +42.3 ps.
 
 The credit checks were seen to fail on bad inputs in scratch copies of
 attempt 3. A hub that answers every landing with a credit at once failed 10
@@ -132,17 +139,17 @@ buffer's underflow assertion.
 Decision
 --------
 
-Attempt 3 is the change to keep. It is the only one that brings every
-one-slice stream under the slice's 4.0 cycles a triangle, and it leaves the
-slice and its sign-off untouched. Attempts 1 and 2 are dropped as separate
-changes, because attempt 3 holds both and each alone leaves a one-slice
-stream at or above 4.0. Attempt 3 costs 1,785 standard cells (7.3%) and
+Attempt 3 is kept, and commit 64ca7a6 holds it. It is the only one that
+brings every one-slice stream under the slice's 4.0 cycles a triangle, and
+it leaves the slice and its sign-off untouched. Attempts 1 and 2 are dropped
+as separate changes, because attempt 3 holds both and each alone leaves a
+one-slice stream above 4.0. Attempt 3 costs 1,785 standard cells (7.3%) and
 594 um2 of synthesized area, nearly all of it the third place of the six
-record buffers (1,416 flip-flops) at the hub. The Specification's sections
-4.5, 5.2, 5.3 and 7 describe the record path of ac0dd48 and need the change
-when it is kept. The unit's goal of about 0.7 cycles a triangle stays
-missed, with the write channel's 1.33 and the read channel's start as its
-causes.
+record buffers (1,416 flip-flops) at the hub. At commit 3d3681a, with the
+change in place, every top and slice bench run passed, the workload gave
+1.433 cycles a triangle and the bench's own one-slice case in ``passes``
+gave 3.820. The unit's goal of about 0.7 cycles a triangle stays missed,
+with the write channel's 1.33 and the read channel's start as its causes.
 
 Not checked
 -----------
@@ -153,6 +160,6 @@ the deeper record queue and the congestion of the added flip-flops at the
 middle of the band are unmeasured. Global route of the top at run 15
 already ended 349 tracks over capacity. Equivalence, the netlist
 simulations and the scan chains were not run on any attempt. The one-slice
-figures come from a scratch bench outside the repository, and the bench
-has no one-slice case of its own. The repository's RTL is unchanged by
-these runs.
+figures of the table come from a scratch bench outside the repository, and
+only the case of slice 0 with triangles taken in turn is in the project's
+bench.
