@@ -1,5 +1,5 @@
 // ===========================================================================
-// credit_buffer.sv : two-entry message buffer behind a credit
+// credit_buffer.sv : message buffer behind the credits of one class
 // ===========================================================================
 module credit_buffer #(
   parameter int WIDTH        = 8,
