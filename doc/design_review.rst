@@ -341,3 +341,58 @@ serves an inbound arrival first, which the Protocol Models document states.
 The record path change of commit 64ca7a6 was reviewed on its own, and its
 findings are listed below.
 
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-1
+     - The message model still answers a record credit only when the write
+       master takes a record, with two places in the hub. In the RTL the hub
+       holds three records while the slice holds one credit and one is
+       returning, so the model's sum of record credits is broken in normal
+       running and the early credit was never model-checked.
+     - medium
+     - The message model takes the hub's spare place, the owed and spare
+       counts and the early credit, with the two sums that hold in the RTL
+       as invariants (Protocol Models, section 2). ``make model`` checks
+       one credit and two places, within its time-out; one run at the RTL's
+       two credits and three places found no error either.
+     - ``make model``, message model; the run at the RTL's sizes is
+       recorded in Protocol Models, section 4.
+   * - R4-2
+     - The specification's section 2, the README and the banner of the
+       buffer module still gave the top of the freeze (24,325 cells, two
+       places, 1.458 cycles a triangle).
+     - minor
+     - Brought to the change (Specification, sections 2 and 14).
+     - Synthesis of commit 64ca7a6: 26,110 standard cells, 11,127
+       registers.
+   * - R4-3
+     - The specification said that the top was taken to GDS on the change
+       before any run record named that run.
+     - minor
+     - Run 16 is recorded (runs index).
+     - Top layout run 16 and its sign-off.
+   * - R4-4
+     - The attempts' run record said that the bench had no one-slice case,
+       while ``one_slice_stream`` had been added.
+     - minor
+     - Reworded: the bench holds slice 0 at 85% hits, and the other
+       one-slice figures come from a scratch bench.
+     - Top bench ``passes``, case ``one_slice_stream``.
+
+The review found no functional fault in the change. It checked, in a bench
+of its own with the six slice links, the hub and the write master over 525
+random seeds, that the slice's credits, the credits returning, the record on
+the link and the hub's owed count always sum to the two record credits, and
+that the hub's records and spare places with the same terms always sum to
+its three places. No record was popped twice, skipped or written out of
+order, a pop never met an empty head, and a waiting buffer was passed by at
+most five loads. The longest chain through the new logic is 13 gates at
+synthesis, from the registered grant to the record queue's count.

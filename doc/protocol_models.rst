@@ -54,28 +54,45 @@ Slice 0 takes triangles 0, 1 and 4 in that order, and slice 1 takes
 triangles 2 and 3. Each slice holds its inbound queue, the arrival count, box
 and pending bit of each of its nodes, a record-write queue, a completion queue,
 its credits of each class and the outbound link register, which carries one
-message of either class. The node update serves an inbound arrival first,
-then a pending completion, then a triangle, which is not the RTL's order
-(section 5.2). An arrival is taken only when its record write has room. A
+message of either class. The link register takes a completion ahead of a
+record write when both have a credit (Specification, section 4.5). The node
+update serves a pending completion first, then an inbound arrival, then a
+triangle, as the RTL does (Specification, section 4.6), and a waiting inbound
+arrival holds the triangle back. A replay enters only when the completion
+queue has room, and an arrival only when its record write has room. A
 completing arrival queues its completion, or sets the node's pending bit when
 the completion queue is full. A replay clears the pending bit and queues the
 completion from the stored box.
 
-The hub holds, for each slice, room for each class. Record writes drain into
-the write master. A completion is forwarded to the slice of its parent when
-the hub holds an inbound credit for that slice, or is taken as the root box.
-Every credit travels back as a separate step. The write master holds one
-write, which memory accepts after any delay (AWREADY and WREADY low for an
-arbitrary time), and memory then answers it. The unit raises done when the
-root box has reached the hub and every queue, the link registers, the hub's
-rooms and the write master are empty, with no response owed.
+The hub holds, for each slice, a completion room and a record buffer. The
+record buffer has ``RECORD_DEPTH`` places, one more than the slice's record
+credits, and takes the RTL's credit rule (Specification, section 5.2). A
+landed record is registered (``landed_q``), and from the next step on the hub
+owes a credit for it. An owed credit is answered while a place is spare, or
+else in the step in which the write master takes a record from that buffer.
+Two counts a slice follow the RTL's registers, the credits owed (``owed_q``)
+and the spare places (``spare_q``). A step of the credit logic takes the
+registered landing into the owed count and answers at most one credit, and
+a take without a credit owed frees a place. A record lands only after the
+previous landing has been counted, which is the order of the two within one
+RTL edge. The taken record leaves its buffer in the same step, as the RTL
+pops in the cycle of the take.
+
+A completion is forwarded to the slice of its parent when the hub holds an
+inbound credit for that slice, or is taken as the root box. Every credit
+travels back as a separate step. The write master holds one write, which
+memory accepts after any delay (AWREADY and WREADY low for an arbitrary
+time). The unit raises done when the root box has reached the hub and every
+queue, the link registers, the hub's buffers and the write master are empty.
 
 2.2 Sizes
 ---------
 
-The sizes are the smallest at which messages meet. Every queue, room and
-credit pool holds one message, so a second message of a class always finds the
-room taken. They are compared with the specification in the following table.
+The sizes are the smallest at which messages meet. Every queue, completion
+room and credit pool holds one message, so a second message of a class always
+finds the room taken. The hub's record buffer keeps the RTL's one spare place,
+so it has two places for the one record credit. The sizes are compared with
+the specification in the following table.
 
 ==============================  =====  ==============
 Item                            Model  Specification
@@ -86,10 +103,15 @@ Children of a node              3      4
 ``IN_CREDITS``                  1      4
 ``REC_CREDITS``                 1      2
 ``CMP_CREDITS``                 1      2
+Hub record buffer               2      3
+Hub completion buffer           1      2
 Slice record-write queue        1      4
 Slice completion queue          1      2
-Writes awaiting a response      1      not given
 ==============================  =====  ==============
+
+With one record credit, at most one credit is owed at a time, so the owed
+count and a registered landing are never set together. The RTL's two credits
+and three places were run once outside ``make model`` (section 4).
 
 2.3 Checks
 ----------
@@ -98,8 +120,9 @@ A message that the receiving state does not expect stops the verifier. This
 covers an arrival at a complete node, at a node of another slice, from a node
 that is not a child or in the wrong slot, a child that arrives twice, a
 pending bit set twice, a credit returned with none outstanding, a message for
-a full hub room or inbound queue, and a second root completion. The checks on
-the pass are listed in the following table.
+a full hub buffer or inbound queue, and a second root completion. A count that
+leaves its range also stops the verifier, so the owed and spare counts never
+wrap. The checks on the pass are listed in the following table.
 
 =========================  ================================================
 Property                   Check
@@ -110,17 +133,29 @@ Data                       the root box is the union of the root's children
 Order                      each record receives its writes in arrival order,
                            and a triangle writes the slot of its stream
                            position
-Ownership                  each credit pool is conserved across the slice,
-                           the link, the hub room and the returns in flight
+Ownership                  the completion and inbound credit pools are each
+                           conserved across the slice, the link, the hub
+                           and the returns in flight, and the record class
+                           keeps the two sums below
 Done                       at done every node is complete and every record
                            slot is written
 Deadlock                   no stuck state, and done is reachable from every
                            state
 =========================  ================================================
 
-The model must reach three cases: completions at the head of both slices'
+For each slice, the record class keeps two sums after every step. The owed
+credits are the owed count and a registered landing.
+
+- Record credits: slice credits + credits returning + a record on the link +
+  owed credits = ``REC_CREDITS``.
+- Record places: records in the hub buffer + slice credits + credits
+  returning + a record on the link + spare places = ``RECORD_DEPTH``.
+
+The model must reach five cases: completions at the head of both slices'
 hub rooms bound for the other slice, the write master held by memory with
-both record-write rooms full, and a pending bit set.
+both record buffers full, a record on the link while the hub holds an
+earlier record of the same slice (sent on an early credit), a credit owed
+with no spare place, and a pending bit set.
 
 2.4 Left out
 ------------
@@ -128,14 +163,31 @@ both record-write rooms full, and a pending bit set.
 The node update is one step per arrival, since its pipeline is the other
 model. The model leaves out the error codes and the DISCARD state, STOP, the
 tag sweep, topology writes, resets, the pass tag, the read side and the
-vertex gather, the AW and W split, the register stages of the crossbar and the
-links (the credits account for them), and the round-robin arbiters, which are
-replaced by a free choice among all ready messages. Its node update serves an
-inbound arrival ahead of a replay, the reverse of the RTL, and has not been
-run with the RTL's order, which only the pipeline model takes. At one message
-a path, the order check can only fail through a message that takes another
-path. A run with two-entry record-write queues in the slices also passed
-(section 4) but is too close to the time limit for ``make model``.
+vertex gather, the AW and W split, the B responses, the register stages of
+the crossbar and the links (the credits account for them), and the
+round-robin arbiters, which are replaced by a free choice among all ready
+messages.
+
+Any step may wait, so timing is reduced to the order of steps. The hub
+answers a landed record with a credit in some later step, where the RTL
+answers it in the next cycle while a place is spare. A record may be taken
+in the step after it lands, where the RTL first moves it from the queue to
+the head. The write master's registered grant and its second pick of the
+same buffer (``record_second``) fall under the free choice, so the model
+does not show that a pop never meets an empty head. The buffer's underflow
+assertion checks that in every top bench run.
+
+The B responses were left out to keep the run under the time-out. Memory
+accepts each write after any delay and owes no response for it, which holds
+the write master as an owed response would. With one response owed, as
+before, and a free choice between the two classes at the link, the model
+reached 13,949,234 states in 482 s, above the time-out. The run at the RTL's
+two record credits and three places passed but took 1,160 s, too long for
+``make model`` (section 4). At one message a path, the order check can
+only fail through a message that takes another path. The earlier model, with
+the credit returned when the write master took a record, also passed with
+two-entry record-write queues in the slices (section 4). The current model
+has not been run with them.
 
 3 Pipeline model
 ================
@@ -257,24 +309,43 @@ liveness property.
 =========
 
 The results in the following table are from the run of ``make model`` with
-the pipeline model that takes the RTL's priority, on a 15-core host with the
-verifiers on 4 threads.
+the message model that takes the hub's early record credits, on a 15-core
+host with the verifiers on 4 threads.
 
 =================  ==========  =========  ===========  ========  ========
 Model              State bits  States     Rules fired  Time      Result
 =================  ==========  =========  ===========  ========  ========
-message_protocol   583         2,754,714  13,165,719   82 s      no error
-update_pipeline    430         2,459,848  11,487,480   101 s     no error
+message_protocol   619         5,895,315  30,349,741   163 s     no error
+update_pipeline    430         2,459,848  11,487,480   98 s      no error
 =================  ==========  =========  ===========  ========  ========
 
-Every cover property was hit. The message model spends about 17 s on the
+Every cover property was hit. The message model spends about 43 s on the
 search and the pipeline model about 13 s, and both spend the rest on the
-liveness property. The whole target took 3 min 9 s with the builds of both
-verifiers. An earlier run of the target gave the same counts in 90 s and
-100 s. The earlier pipeline model, with three entries and the inbound
-arrival ahead of a replay, reached 147,372 states in 5 s. The same message
-model with two-entry record-write queues in the slices was run once outside
-``make model`` with no error, at 8,168,206 states in 288 s.
+liveness property. The whole target took 4 min 31 s with the builds of both
+verifiers. The pipeline model has not changed since the earlier run of the
+target, which gave the same counts in 101 s.
+
+The models found no error in the rules that they take from the RTL. The
+message model's earlier sum of record credits, with the credit returned when
+the write master took a record, no longer held for the RTL after commit
+64ca7a6. The hub of that commit answers a record before it leaves, so it
+holds two records of a slice while a credit returns to the slice, and three
+while the write channel is held. The model now takes that rule and checks
+the two sums of section 2.3 instead.
+
+The message model at the RTL's sizes of the record path, two record credits
+and three places in each hub record buffer, was run once outside ``make
+model`` with the liveness property and no error. It reached 30,823,463
+states and 184,306,779 rules fired in 1,160 s, 302 s of them on the search.
+Two further covers were hit in that run, an owed count of two and a
+registered landing with a credit already owed.
+
+Earlier versions of the models gave the following figures. The message model
+with the credit returned at the take and one B response owed reached
+2,754,714 states in 82 s, and 8,168,206 states in 288 s with two-entry
+record-write queues in the slices. The first pipeline model, with three
+entries and the inbound arrival ahead of a replay, reached 147,372 states in
+5 s.
 
 5 Counterexamples and decisions
 ===============================
@@ -327,15 +398,13 @@ benches and the RTL's own assertions cover it.
        is set again when the completion queue is full at e3 (section 5.1).
      - The same.
    * - 2
-     - The pipeline model's arrival register serves a replay, then an
-       inbound arrival, then a triangle, and a waiting inbound arrival holds
-       the triangle back (section 5.4). The message model's node update
-       serves an inbound arrival ahead of a replay. A replay enters only when
-       the completion queue has room, and an arrival only when its record
-       write has room.
-     - The same as the pipeline model, after topology writes and sweep steps
-       (Specification, section 4.6). The message model's order differs and
-       has not been run with the RTL's. The room conditions are the same.
+     - The pipeline model's arrival register and the message model's node
+       update serve a replay, then an inbound arrival, then a triangle, and
+       a waiting inbound arrival holds the triangle back (section 5.4). A
+       replay enters only when the completion queue has room, and an
+       arrival only when its record write has room.
+     - The same, after topology writes and sweep steps (Specification,
+       section 4.6). The room conditions are the same.
    * - 3
      - Arrivals enter on even edges of a free-running parity, not merely two
        cycles apart, so that no read meets a write after an odd gap (seeded
@@ -397,8 +466,9 @@ case, listed with it in the following table.
 10  done without the drain (Design Review       record slot unwritten at done      ``done_after_last_write``
     DR-04)
 11  hub returns no record credit                record credits conserved           ``credit_balance_at_idle``
-12  hub returns a completion credit on          hub completion room overflow       ``credit_balance_at_idle``
-    arrival instead of on forwarding
+12  hub returns a completion credit on          completion credits conserved       ``credit_balance_at_idle``
+    arrival instead of on forwarding            (hub completion room overflow
+                                                with that sum left out)
 13  crossbar never forwards to slice 1          deadlock                           ``completion_cross_slices``
 14  inbound arrival served ahead of a replay    replay ahead of a waiting inbound  ``replay_ahead_of_inbound``
     (the earlier order)                         arrival (not hit)
@@ -406,15 +476,28 @@ case, listed with it in the following table.
                                                 pending bit
 16  wait bound of one replay (a wrong bound)    inbound arrival overtaken by too   ``replay_ahead_of_inbound``
                                                 many replays
+17  record credit answered at every landing,    record places conserved            ``record_credit_sums``
+    whatever the spare places
+18  landed record not registered, so no         record credits conserved           ``record_credit_sums``
+    credit is owed for it
+19  no place freed when a record leaves         record places conserved            ``record_credit_sums``
+    without a credit
 ==  ==========================================  =================================  ============================
 
 Faults 1 to 8 and 14 to 16 were put in the pipeline model and faults 9 to 13
-in the message model. Faults 1 to 8 were first put in the first version of the
-pipeline model and were put again in the current one, where each still fails.
-Fault 7 now stops at the pending bit set a second time, where the first
-version stopped at a second completion out of range. Faults 9 to 13 were not
-run again, because the message model has not changed. Fault 8 is a loss of
-rate, not of data, and is caught by a cover property. Fault 14 also misses the
+and 17 to 19 in the message model. Faults 1 to 8 were first put in the first
+version of the pipeline model and were put again in the current one, where
+each still fails. Fault 7 now stops at the pending bit set a second time,
+where the first version stopped at a second completion out of range. Faults 9
+to 13 were put again in the message model with the early record credits. Each
+still fails, fault 11 at the new sum of record credits. Fault 12 stops first
+at the sum of completion credits, and at the hub's completion room only in a
+copy with that sum taken out. In fault 17 the second record of slice 0 lands
+while the first is still in the hub and is answered at once, so the hub holds
+two records while a credit returns, three places of two. That copy also holds
+the spare count at zero, because a copy without that stops on the spare count
+leaving its range before any invariant is read. Fault 8 is a loss of rate,
+not of data, and is caught by a cover property. Fault 14 also misses the
 cover of an inbound arrival passed by two replays. Fault 16 holds the wait to
 one replay, which shows that the wait check fires and that two replays are
 reached (section 5.4).
@@ -497,6 +580,15 @@ that the bench prints.
      - Completion latency test (``limit=6``).
      - Covered. A completion from every slice to every slice, the same one
        included, 36 pairs.
+   * - ``record_credit_sums``
+     - The assertions on the slice's record credit count and on the hub's
+       record buffer in every top bench run. Top bench ``passes``, case
+       ``one_slice_stream``.
+     - Partly covered. The first record that a slice sends after reset is
+       answered from the spare place, and a credit returned to a full count, a
+       write into a full queue or a pop of an empty head fires an
+       assertion. No bench checks the two sums of section 2.3 in every
+       cycle.
 
 5.4 Replays ahead of inbound arrivals
 -------------------------------------

@@ -2,20 +2,22 @@
 -- message_protocol.m : node arrival messages over the update crossbar
 -- ===========================================================================
 
--- Sizes are the smallest at which messages meet: one entry of room for each
--- class and queue, so every second message of a kind finds the room taken.
+-- Sizes are the smallest at which messages meet: one credit and one queue
+-- entry for each class, so every second message of a kind finds the room
+-- taken. The hub's record buffer has one place more than the record credits,
+-- as in the RTL.
 
 const
-  SLICES           : 2;
-  NODES            : 6;
-  TRIANGLES        : 5;
-  ITEMS            : 11;
-  IN_CREDITS       : 1;
-  REC_CREDITS      : 1;
-  CMP_CREDITS      : 1;
-  RECORD_DEPTH     : 1;
-  COMPLETION_DEPTH : 1;
-  WRITES_OPEN      : 1;
+  SLICES                 : 2;
+  NODES                  : 6;
+  TRIANGLES              : 5;
+  ITEMS                  : 11;
+  IN_CREDITS             : 1;
+  REC_CREDITS            : 1;
+  CMP_CREDITS            : 1;
+  RECORD_DEPTH           : REC_CREDITS + 1;
+  RECORD_QUEUE_DEPTH     : 1;
+  COMPLETION_QUEUE_DEPTH : 1;
 
   -- tree
   ROOT  : 0;
@@ -74,18 +76,21 @@ var
   boxes              : array [NodeId] of ItemSet;
   pending            : array [NodeId] of boolean;
   completions_sent   : array [NodeId] of 0..1;
-  record_queue       : array [SliceId] of array [0..RECORD_DEPTH-1] of RecordWrite;
-  record_count       : array [SliceId] of 0..RECORD_DEPTH;
-  completion_queue   : array [SliceId] of array [0..COMPLETION_DEPTH-1] of Completion;
-  completion_count   : array [SliceId] of 0..COMPLETION_DEPTH;
+  record_queue       : array [SliceId] of array [0..RECORD_QUEUE_DEPTH-1] of RecordWrite;
+  record_count       : array [SliceId] of 0..RECORD_QUEUE_DEPTH;
+  completion_queue   : array [SliceId] of array [0..COMPLETION_QUEUE_DEPTH-1] of Completion;
+  completion_count   : array [SliceId] of 0..COMPLETION_QUEUE_DEPTH;
   record_credits     : array [SliceId] of 0..REC_CREDITS;
   completion_credits : array [SliceId] of 0..CMP_CREDITS;
   link_valid         : array [SliceId] of boolean;
   link               : array [SliceId] of LinkMessage;
 
   -- hub
-  hub_records          : array [SliceId] of array [0..REC_CREDITS-1] of RecordWrite;
-  hub_record_count     : array [SliceId] of 0..REC_CREDITS;
+  hub_records          : array [SliceId] of array [0..RECORD_DEPTH-1] of RecordWrite;
+  hub_record_count     : array [SliceId] of 0..RECORD_DEPTH;
+  record_landed        : array [SliceId] of boolean;
+  record_owed          : array [SliceId] of 0..REC_CREDITS;
+  record_spare         : array [SliceId] of 0..RECORD_DEPTH-REC_CREDITS;
   hub_completions      : array [SliceId] of array [0..CMP_CREDITS-1] of Completion;
   hub_completion_count : array [SliceId] of 0..CMP_CREDITS;
   inbound_credits      : array [SliceId] of 0..IN_CREDITS;
@@ -99,7 +104,6 @@ var
   -- write master and memory
   master_valid  : boolean;
   master_write  : RecordWrite;
-  writes_open   : 0..WRITES_OPEN;
   slots_written : array [NodeId] of Count;
 
 -- ===========================================================================
@@ -198,7 +202,7 @@ procedure complete(node : NodeId);
 var slice : SliceId;
 begin
   slice := owner(node);
-  if completion_count[slice] < COMPLETION_DEPTH then
+  if completion_count[slice] < COMPLETION_QUEUE_DEPTH then
     completion_queue[slice][completion_count[slice]].node := node;
     completion_queue[slice][completion_count[slice]].box := boxes[node];
     completion_count[slice] := completion_count[slice] + 1;
@@ -211,14 +215,14 @@ end;
 
 procedure arrive(node : NodeId; item : ItemId; slot : SlotId);
 var slice : SliceId;
-    position : 0..RECORD_DEPTH-1;
+    position : 0..RECORD_QUEUE_DEPTH-1;
 begin
   slice := owner(node);
   assert child_count(node) > 0 "arrival at a node without children";
   assert arrivals[node] < child_count(node) "arrival at a complete node";
   assert is_child(node, item) "arrival from a node that is no child";
   assert !boxes[node][item] "child arrives twice";
-  assert record_count[slice] < RECORD_DEPTH "record queue overflow";
+  assert record_count[slice] < RECORD_QUEUE_DEPTH "record queue overflow";
 
   position := record_count[slice];
   record_queue[slice][position].node := node;
@@ -236,13 +240,34 @@ end;
 
 function inbound_eligible(slice : SliceId) : boolean;
 begin
-  return inbound_count[slice] > 0 & record_count[slice] < RECORD_DEPTH;
+  return inbound_count[slice] > 0 & record_count[slice] < RECORD_QUEUE_DEPTH;
 end;
 
 function replay_eligible(slice : SliceId) : boolean;
 begin
-  return completion_count[slice] < COMPLETION_DEPTH
+  return completion_count[slice] < COMPLETION_QUEUE_DEPTH
        & exists node : NodeId do owner(node) = slice & pending[node] end;
+end;
+
+-- ===========================================================================
+-- Hub record credits
+-- ===========================================================================
+
+-- One cycle of the hub's record credit logic. Every registered landing owes
+-- a credit, which is answered while a place is spare, or else with the
+-- record that leaves in the same cycle.
+procedure record_credit_cycle(slice : SliceId; pop : boolean);
+var credit : boolean;
+begin
+  credit := (record_owed[slice] > 0 | record_landed[slice])
+          & (record_spare[slice] > 0 | pop);
+  record_owed[slice] := record_owed[slice] + (record_landed[slice] ? 1 : 0)
+                      - (credit ? 1 : 0);
+  record_landed[slice] := false;
+  record_spare[slice] := record_spare[slice] + (pop ? 1 : 0) - (credit ? 1 : 0);
+  if credit then
+    record_returns[slice] := record_returns[slice] + 1;
+  end;
 end;
 
 -- ===========================================================================
@@ -251,9 +276,9 @@ end;
 
 ruleset slice : SliceId do
 
-  -- inbound first, then replays, then triangles
+  -- replays first, then inbound arrivals, then triangles
   rule "node update takes inbound arrival"
-    inbound_eligible(slice)
+    inbound_eligible(slice) & !replay_eligible(slice)
   ==>
   var head : Arrival;
   begin
@@ -276,7 +301,7 @@ ruleset slice : SliceId do
   rule "node update takes triangle"
     !inbound_eligible(slice) & !replay_eligible(slice)
     & triangles_taken[slice] < stream_length(slice)
-    & record_count[slice] < RECORD_DEPTH
+    & record_count[slice] < RECORD_QUEUE_DEPTH
     & inbound_count[slice] = 0
   ==>
   var triangle : TriangleId;
@@ -290,8 +315,8 @@ ruleset slice : SliceId do
 
   ruleset node : NodeId do
     rule "node update replays pending completion"
-      !inbound_eligible(slice) & owner(node) = slice & pending[node]
-      & completion_count[slice] < COMPLETION_DEPTH
+      owner(node) = slice & pending[node]
+      & completion_count[slice] < COMPLETION_QUEUE_DEPTH
     ==>
     begin
       assert arrivals[node] = child_count(node) "replay of an incomplete node";
@@ -300,20 +325,21 @@ ruleset slice : SliceId do
     end;
   end;
 
-  -- outbound link, one message a cycle from either class
+  -- outbound link, completions first, each class on its own credits
   rule "link sends record write"
     !link_valid[slice] & record_count[slice] > 0 & record_credits[slice] > 0
+    & !(completion_count[slice] > 0 & completion_credits[slice] > 0)
   ==>
   begin
     link_valid[slice] := true;
     link[slice].class := RECORD_CLASS;
     link[slice].write := record_queue[slice][0];
-    for i : 0..RECORD_DEPTH-1 do
-      if i < RECORD_DEPTH - 1 then
+    for i : 0..RECORD_QUEUE_DEPTH-1 do
+      if i < RECORD_QUEUE_DEPTH - 1 then
         record_queue[slice][i] := record_queue[slice][i + 1];
       end;
     end;
-    undefine record_queue[slice][RECORD_DEPTH - 1];
+    undefine record_queue[slice][RECORD_QUEUE_DEPTH - 1];
     record_count[slice] := record_count[slice] - 1;
     record_credits[slice] := record_credits[slice] - 1;
   end;
@@ -325,12 +351,12 @@ ruleset slice : SliceId do
     link_valid[slice] := true;
     link[slice].class := COMPLETION_CLASS;
     link[slice].completion := completion_queue[slice][0];
-    for i : 0..COMPLETION_DEPTH-1 do
-      if i < COMPLETION_DEPTH - 1 then
+    for i : 0..COMPLETION_QUEUE_DEPTH-1 do
+      if i < COMPLETION_QUEUE_DEPTH - 1 then
         completion_queue[slice][i] := completion_queue[slice][i + 1];
       end;
     end;
-    undefine completion_queue[slice][COMPLETION_DEPTH - 1];
+    undefine completion_queue[slice][COMPLETION_QUEUE_DEPTH - 1];
     completion_count[slice] := completion_count[slice] - 1;
     completion_credits[slice] := completion_credits[slice] - 1;
   end;
@@ -367,14 +393,18 @@ ruleset slice : SliceId do
 -- Hub rules
 -- ===========================================================================
 
+  -- A landing is registered and answered from the next cycle on, so the
+  -- previous landing must have been counted before the next one lands.
   rule "hub takes link message"
     link_valid[slice]
+    & (link[slice].class = COMPLETION_CLASS | !record_landed[slice])
   ==>
   begin
     if link[slice].class = RECORD_CLASS then
-      assert hub_record_count[slice] < REC_CREDITS "hub record room overflow";
+      assert hub_record_count[slice] < RECORD_DEPTH "hub record buffer overflow";
       hub_records[slice][hub_record_count[slice]] := link[slice].write;
       hub_record_count[slice] := hub_record_count[slice] + 1;
+      record_landed[slice] := true;
     else
       assert hub_completion_count[slice] < CMP_CREDITS "hub completion room overflow";
       hub_completions[slice][hub_completion_count[slice]] := link[slice].completion;
@@ -384,20 +414,29 @@ ruleset slice : SliceId do
     undefine link[slice];
   end;
 
+  -- a cycle of the credit logic in which no record leaves
+  rule "hub answers record landing"
+    record_landed[slice] | (record_owed[slice] > 0 & record_spare[slice] > 0)
+  ==>
+  begin
+    record_credit_cycle(slice, false);
+  end;
+
+  -- the record leaves its buffer in the cycle that the write master takes it
   rule "write master takes record write"
     !master_valid & hub_record_count[slice] > 0
   ==>
   begin
     master_valid := true;
     master_write := hub_records[slice][0];
-    for i : 0..REC_CREDITS-1 do
-      if i < REC_CREDITS - 1 then
+    for i : 0..RECORD_DEPTH-1 do
+      if i < RECORD_DEPTH - 1 then
         hub_records[slice][i] := hub_records[slice][i + 1];
       end;
     end;
-    undefine hub_records[slice][REC_CREDITS - 1];
+    undefine hub_records[slice][RECORD_DEPTH - 1];
     hub_record_count[slice] := hub_record_count[slice] - 1;
-    record_returns[slice] := record_returns[slice] + 1;
+    record_credit_cycle(slice, true);
   end;
 
   rule "crossbar forwards completion"
@@ -443,9 +482,10 @@ end;
 -- AXI4 write channel
 -- ===========================================================================
 
--- AWREADY and WREADY may stay low for any time, so acceptance is a free choice
+-- AWREADY and WREADY may stay low for any time, so acceptance is a free
+-- choice. It stands in for a full count of B responses owed as well.
 rule "memory accepts write"
-  master_valid & writes_open < WRITES_OPEN
+  master_valid
 ==>
 var write : RecordWrite;
 begin
@@ -457,16 +497,8 @@ begin
     assert write.slot = slot_in_parent(write.child) "node arrival in the wrong slot";
   end;
   slots_written[write.node] := slots_written[write.node] + 1;
-  writes_open := writes_open + 1;
   master_valid := false;
   undefine master_write;
-end;
-
-rule "memory answers write"
-  writes_open > 0
-==>
-begin
-  writes_open := writes_open - 1;
 end;
 
 -- ===========================================================================
@@ -475,7 +507,7 @@ end;
 
 function drained() : boolean;
 begin
-  return !master_valid & writes_open = 0
+  return !master_valid
        & forall slice : SliceId do
            inbound_count[slice] = 0 & record_count[slice] = 0
            & completion_count[slice] = 0 & !link_valid[slice]
@@ -523,6 +555,9 @@ begin
     undefine link[slice];
     undefine hub_records[slice];
     hub_record_count[slice] := 0;
+    record_landed[slice] := false;
+    record_owed[slice] := 0;
+    record_spare[slice] := RECORD_DEPTH - REC_CREDITS;
     undefine hub_completions[slice];
     hub_completion_count[slice] := 0;
     inbound_credits[slice] := IN_CREDITS;
@@ -544,15 +579,24 @@ begin
   done := false;
   master_valid := false;
   undefine master_write;
-  writes_open := 0;
 end;
 
--- credits are owned exactly once, by the slice, a hub entry or a return
+-- a record credit is held by the slice, a return, the link or the hub
 invariant "record credits conserved"
   forall slice : SliceId do
-    record_credits[slice] + hub_record_count[slice] + record_returns[slice]
+    record_credits[slice] + record_returns[slice]
     + (link_valid[slice] & link[slice].class = RECORD_CLASS ? 1 : 0)
+    + record_owed[slice] + (record_landed[slice] ? 1 : 0)
     = REC_CREDITS
+  end;
+
+-- a hub record place holds a record, is spare, or stands for a credit out
+invariant "record places conserved"
+  forall slice : SliceId do
+    hub_record_count[slice] + record_credits[slice] + record_returns[slice]
+    + (link_valid[slice] & link[slice].class = RECORD_CLASS ? 1 : 0)
+    + record_spare[slice]
+    = RECORD_DEPTH
   end;
 
 invariant "completion credits conserved"
@@ -579,9 +623,18 @@ cover "completions cross the hub both ways at once"
     hub_completion_count[slice] > 0 & hub_completions[slice][0].node != ROOT
     & owner(parent(hub_completions[slice][0].node)) != slice
   end;
-cover "write master held with both record rooms full"
-  master_valid & writes_open = WRITES_OPEN
-  & forall slice : SliceId do hub_record_count[slice] = REC_CREDITS end;
+cover "write master held with both record buffers full"
+  master_valid
+  & forall slice : SliceId do hub_record_count[slice] = RECORD_DEPTH end;
+cover "record sent on an early credit"
+  exists slice : SliceId do
+    hub_record_count[slice] > 0
+    & link_valid[slice] & link[slice].class = RECORD_CLASS
+  end;
+cover "record credit owed with no spare place"
+  exists slice : SliceId do
+    record_owed[slice] > 0 & record_spare[slice] = 0
+  end;
 cover "pending bit set"
   exists node : NodeId do pending[node] end;
 
