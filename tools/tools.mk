@@ -22,12 +22,16 @@ LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
 # sourced by the layout scripts after the design is read
 LAYOUT_HOOKS := tools/hooks.tcl
 TOP_LAYOUT_HOOKS := tools/hooks_top.tcl
+ECO_LAYOUT_HOOKS := tools/hooks_eco.tcl
 
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
 # $(PROVE) TOP WORK_DIR NETLIST RTL_FILES
 PROVE := tools/prove.sh
+
+# $(PROVE_ECO) TOP WORK_DIR BASE_NETLIST ECO_NETLIST CLOCKS THREADS BLOCK_LIBERTY_FILES
+PROVE_ECO := tools/prove_eco.sh
 
 # ---------------------------------------------------------------------------
 # Simulation
