@@ -33,8 +33,9 @@ signoff-function:
 	signoff run signoff/bvh_refit.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function-top
 
 # ---------------------------------------------------------------------------
-# Whole sign-off of every level, the project's own checks, then the
-# hand-off views of both levels
+# Whole sign-off of every level in both revisions, the project's own checks,
+# then the hand-off views. The next stepping's ECO runs on the base's routed
+# databases, and each whole sign-off runs alone for its memory.
 # ---------------------------------------------------------------------------
 .PHONY: signoff
 signoff:
@@ -42,6 +43,8 @@ signoff:
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-slice-eco || status=1; \
+	$(MAKE) signoff-top-eco || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
