@@ -309,5 +309,12 @@ signoff-slice-eco: $(SLICE_ECO)/6_final.def $(SLICE_ECO)/6_final.gds $(ECO_SLICE
 signoff-top-eco: $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.gds $(ECO_SLICE_VIEWS)
 	status=0; \
 	signoff run signoff/bvh_refit_eco.toml -j $(THREADS) --out $(BUILD)/signoff-top-eco || status=$$?; \
-	$(MAKE) eco-checks-top eco-equivalence-top flat-timing-eco || status=1; \
+	$(MAKE) eco-checks-top eco-equivalence-top flat-timing-eco scan-shift-top-eco || status=1; \
 	exit $$status
+
+# Scan shift of the top's 16 chains through both ECO netlists, in a check
+# folder of its own.
+.PHONY: scan-shift-top-eco
+scan-shift-top-eco: $(TOP_ECO)/6_final.v $(SLICE_ECO)/6_final.v
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_BUILD=$(BUILD)/checks/scan_top_eco \
+	  SCAN_TOP_NETLIST=$(TOP_ECO)/6_final.v SCAN_TOP_BLOCK=$(SLICE_ECO)/6_final.v

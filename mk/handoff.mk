@@ -61,12 +61,12 @@ HANDOFF_base_constraints  = constraints/$(1).$(2).sdc
 HANDOFF_base_spef         = 6_final.spef
 HANDOFF_base_scripts      =
 
-HANDOFF_eco_needs        ?=
+HANDOFF_eco_needs        ?= eco-views-slice eco-views-top $(BUILD)/refit_slice_eco/6_final.gds $(BUILD)/bvh_refit_eco/6_final.gds
 HANDOFF_eco_refit_slice  ?= $(BUILD)/refit_slice_eco
 HANDOFF_eco_bvh_refit    ?= $(BUILD)/bvh_refit_eco
 HANDOFF_eco_constraints   = constraints/eco/$(1).$(2).sdc
 HANDOFF_eco_spef         ?= 6_final.spef
-HANDOFF_eco_scripts       = flow/$(1)/eco.tcl flow/eco_common.tcl
+HANDOFF_eco_scripts       = flow/$(1)/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl
 
 # ---------------------------------------------------------------------------
 # Standalone constraints

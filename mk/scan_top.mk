@@ -12,7 +12,7 @@
 # chain's clock. lite_clk runs at half the rate of clk, as the unit's
 # clocking has it, so that a flop of the wrong clock on a chain shows as a
 # wrong bit.
-SCAN_TOP_BUILD   := $(BUILD)/checks/scan_top
+SCAN_TOP_BUILD   ?= $(BUILD)/checks/scan_top
 SCAN_TOP_NETLIST ?= $(BUILD)/bvh_refit/6_final.v
 SCAN_TOP_BLOCK   ?= $(BUILD)/refit_slice/6_final.v
 
