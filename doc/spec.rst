@@ -78,8 +78,9 @@ and 24,331 instances read 23,803 and 24,325 here.
 Level                          Plan             Synthesis                        Layout
 =============================  ===============  ===============================  =================================
 ``refit_slice``                24,000           23,803 (run 2)                   30,674 after routing (run 7)
-``bvh_refit``, own cells       16,000, with     22,928 (commit 1c6aa1c),         53,884 after routing (run 15)
-                               repeaters        24,325 (commit 8041806)
+``bvh_refit``, own cells       16,000, with     22,928 (commit 1c6aa1c),         53,884 after routing (run 15),
+                               repeaters        24,325 (commit 8041806),         56,107 after routing (run 16)
+                                                26,110 (commit 64ca7a6)
 =============================  ===============  ===============================  =================================
 
 The slice lands 197 cells under its plan with ``MISS_QUEUE_DEPTH`` at 17
@@ -91,33 +92,36 @@ repeaters, the port buffers and the hold buffers. It did not count the hub
 buffers that the credits need. Two credits of each class for each slice take
 24 buffer entries of about 225 bits, about 5,460 flip-flops and 8,344 cells.
 The crossbar's 6,900 cells were in the plan's estimate. The timing changes of
-section 5 added 1,397 cells, and the top's logic alone comes to 24,325 cells
-at synthesis, 9,675 of them registers. No cell was added to reach this
-figure and no function was cut to approach the old one.
+section 5 added 1,397 cells, and the top's logic alone came to 24,325 cells
+at synthesis, 9,675 of them registers. The record path change after the
+freeze (section 14) gave each hub record buffer a third place, 30 buffer
+entries in all, and brought the top to 26,110 cells and 11,127 registers.
+No cell was added to reach these figures and no function was cut to
+approach the old one.
 
 The plan and the routed top are compared like with like in the following
-table, which counts the routed top of run 15 by the name that each step gives
-its cells.
+table, which counts the routed tops of runs 15 and 16 by the name that each
+step gives its cells.
 
-====================================  ===========  ==========================================
-Cells                                 Routed top   Step that adds them
-====================================  ===========  ==========================================
-Logic of synthesis                    24,402       synthesis, with the scan swap and remapped
-                                                   cells
-Band repeaters                        12,651       band buffering before placement
-Timing repair buffers                 6,391        repair after the tree and at global route
-Slew and capacitance repair           5,743        repair of the design's limits
-Hold cells                            3,189        hold repair
-Port buffers                          816          input and output buffering
-Clock tree buffers                    692          clock tree synthesis
-Total                                 53,884       against 16,000 planned
-====================================  ===========  ==========================================
+====================================  ==========  ==========  ==========================================
+Cells                                 Run 15      Run 16      Step that adds them
+====================================  ==========  ==========  ==========================================
+Logic of synthesis                    24,402      26,148      synthesis, with the scan swap and remapped
+                                                              cells
+Band repeaters                        12,651      12,772      band buffering before placement
+Timing repair buffers                 6,391       933         repair after the tree and at global route
+Slew and capacitance repair           5,743       8,862       repair of the design's limits
+Hold cells                            3,189       5,361       hold repair
+Port buffers                          816         816         input and output buffering
+Clock tree buffers                    692         1,215       clock tree synthesis
+Total                                 53,884      56,107      against 16,000 planned
+====================================  ==========  ==========  ==========================================
 
 The hub buffers (8,344) and the timing changes (1,397) are the logic that the
-plan left out. The band repeaters alone (12,651) and the repair and hold
-cells (15,323) are the larger part of the overshoot. They follow from about
+plan left out. In run 15 the band repeaters alone (12,651) and the repair
+and hold cells (15,323) were the larger part of the overshoot. They follow from about
 1.3 m of band wire held to a 110 ps transition, which the plan sized at far
-fewer repeaters. At synthesis the unit holds 6 x 23,803 + 24,325 = 167,143
+fewer repeaters. At synthesis the unit holds 6 x 23,803 + 26,110 = 168,928
 standard cells, against about 160,000 in the requirements.
 
 3 Clocks, resets and modes
@@ -1009,54 +1013,89 @@ transition limit from 160 to 110 ps. It is made by one script on the routed
 database of each level (the slice once), proved equivalent, signed off again,
 and reported with the instances that it touched. The clock tree, SRAMs, pins
 and outlines are frozen. Cells may be added, resized or swapped in Vt, with at
-most 4% of the instances of a level added or moved, about 1,230 in the routed
-slice of run 6 and about 1,540 in the placed top. Setup, the SLVT cap and the
+most 4% of the instances of a level added or moved, 1,227 in the routed
+slice and 2,244 in the routed top of run 16. Setup, the SLVT cap and the
 hold-buffer limit are kept.
 
-A wire cannot be brought from 160 to 110 ps by resizing its driver, so the
-base revision repeats the long wires of the band for 110 ps from the start
-(section 2). Other nets are closed to the base limits. Hold at 10 ps is met
-mostly by resizing hold buffers in place to slower delay cells of the same
-width, which adds and moves nothing. Every routed base run reports the nets
-over 110 ps and the endpoints short at 10 ps. The routed slice of run 6 has
-17 nets between 110 and 125 ps (worst 124.8 ps), which need larger drivers,
-and no endpoint short at 10 ps, so its script needs no hold cells. The top
-of run 15 has 333 nets over 110 ps, most of them band wires that routing
-took onto slower layers than the placement estimate, and no endpoint short
-at 10 ps in the flow's extraction. Its sign-off hold at FF is +8.9 ps with
-the base uncertainty of 5 ps, which leaves about +3.9 ps at 10 ps.
+The base revision repeats the long wires of the band for 110 ps from the
+start (section 2), and closes other nets to the base limits. On the base
+databases of runs 16 and 17 the slice has 17 nets over 110 ps (worst
+124.8 ps) and the top 388 in the flow's extraction (worst 143.9 ps). Hold at
+FF is +11.2 ps in the slice and +5.6 ps in the top at 5 ps of uncertainty.
+
+The constraints of the next stepping are the base constraints with those
+two figures changed, one file for each level and mode. The script of each
+level (``flow/refit_slice/eco.tcl``, ``flow/bvh_refit/eco.tcl``) works on
+parasitics extracted with the same rules and via resistances as sign-off,
+because the router's own extraction read a long band wire at 95 ps where
+sign-off read 140 ps. In up to three rounds it resizes the drivers of nets
+over the limit and buffers their long wires, repairs hold by resizing first
+and with delay cells after, only at ends that miss, legalizes with every
+unchanged cell locked, and routes again the nets whose pins changed. Port
+nets that run through the middle channel, where no row is, are held to M5 to
+M7 instead, since no cell can be placed along them. The top's script reads
+the slice's next-stepping views, one Liberty view a corner, each written in
+a session of its own. The results are listed in the following table, from
+the ECO runs 18 and 19.
+
+=================================  =================  =================
+Figure                             Slice              Top
+=================================  =================  =================
+Instances added or moved           136 of 30,689,     856 of 56,113,
+                                   0.44%              1.53%
+Resized or swapped in Vt in place  485                226
+Nets over 110 ps                   0                  0
+Hold at FF, 10 ps uncertainty      +6.2 ps            +5.1 ps
+Setup at SS                        +53.9 ps           +22.4 ps
+Hold cells, share of cell area     2.26%              4.28%
+SLVT share of cells                0%                 0%
+Worst clock slew at SS             67.8 ps            73.8 ps
+=================================  =================  =================
+
+Each ECO netlist is proved equal to its base netlist with registers paired
+by name, and ``make eco-checks`` holds the SRAMs' and slices' places and
+orientations, the outline and the 4% share, which the sign-off's frozen
+check does not name alone. No RTL or test changes in the next stepping, so
+no patch is applied to a copy of the RTL.
 
 13 Sign-off names and targets
 =============================
 
 The sign-off configurations are ``signoff/refit_slice.toml`` and
-``signoff/bvh_refit.toml`` for the base revision. The next stepping is to
-take ``signoff/refit_slice_eco.toml`` and ``signoff/bvh_refit_eco.toml``,
-which are not written yet. All use the modes and clock names of section 3.1.
+``signoff/bvh_refit.toml`` for the base revision, and
+``signoff/refit_slice_eco.toml`` and ``signoff/bvh_refit_eco.toml`` for the
+next stepping. All use the modes and clock names of section 3.1.
 
 The targets and their measured figures are listed in the following table.
-Paths through the SRAMs are timed on their typical-only views, so the
-slice's slack figures are estimates for those paths.
+Base figures come from runs 16 and 17 at commit bf6a97f, and next-stepping
+figures from runs 18 and 19. Paths through the SRAMs are timed on their
+typical-only views, so the slack figures are estimates for those paths.
 
-=================================  ===================================  =============================================
-Target                             Limit                                Measured
-=================================  ===================================  =============================================
-Setup, slice, SS                   0 ps or more                         +53.9 ps (run 7)
-Hold, slice, FF                    0 ps or more                         +11.2 ps (run 7)
-Setup, top, SS                     0 ps or more                         +63.6 ps (run 15)
-Hold, top, FF                      0 ps or more                         +8.9 ps (run 15)
-SLVT cells                         at most 32% of cells, each level     0% slice (run 7), 0% top (run 15)
-Max transition, data               160 ps (110 ps next stepping)        met, 17 slice and 333 top nets over 110 ps
-Max transition, clock              80 ps, every corner                  68.5 ps slice, 75.8 ps top, at SS
-Hold buffers                       under 8% of cell area, each level    2.26% slice (run 7), 2.48% top (run 15)
-Node completion latency            at most 6 cycles, uncontended        5 cycles, all 36 pairs (commit 6eccbb9)
-Static IR drop                     3% per rail, 1.0% slice, 2.0% top    sum 1.42% VDD, 1.85% VSS (runs 6 and 15)
-Cycles a triangle, slice           at most 4.0                          3.422 (commit 6eccbb9)
-Cycles a triangle, unit            about 0.7 (bound 1.33, section 7)    1.458, not met (run 15)
-Gather hits in the workload        84% to 86%                           85.03% (run 15)
-Cells, slice                       24,000 planned                       23,803 (run 2)
-Cells, top                         16,000 planned, with repeaters       24,325 at synthesis, 53,884 routed (run 15)
-=================================  ===================================  =============================================
+=================================  ==============================  ============================  ============================
+Target                             Limit                           Base                          Next stepping
+=================================  ==============================  ============================  ============================
+Setup, slice, SS                   0 ps or more                    +53.9 ps                      +53.9 ps
+Hold, slice, FF                    0 ps or more (5 ps, next        +11.2 ps                      +6.2 ps
+                                   stepping 10 ps uncertainty)
+Setup, top, SS                     0 ps or more                    +22.2 ps                      +22.4 ps
+Hold, top, FF                      0 ps or more (as above)         +5.6 ps                       +5.1 ps
+SLVT cells                         at most 32% of cells            0% both levels                0% both levels
+Max transition, data               160 ps (110 ps next stepping)   met                           met, no net over 110 ps
+Max transition, clock              80 ps, every corner             68.5 ps slice, 68.1 ps top    67.8 ps slice, 73.8 ps top
+Hold buffers                       under 8% of cell area           2.26% slice, 4.30% top        2.26% slice, 4.28% top
+Instances added or moved           at most 4% (next stepping)      \-                            0.44% slice, 1.53% top
+Node completion latency            at most 6 cycles, uncontended   5 cycles, all 36 pairs        same RTL
+Static IR drop                     3% per rail, 1.0% slice,        sum 1.42% VDD, 1.85% VSS      see runs 18 and 19
+                                   2.0% top
+Cycles a triangle, slice           at most 4.0                     3.422, 3.820 in the top       same RTL
+Cycles a triangle, unit            about 0.7 (bound 1.33)          1.433, not met                same RTL, not met
+Gather hits in the workload        84% to 86%                      85.03%                        same RTL
+Outline, slice                     at most 16,543 um2              16,542.2 um2                  frozen
+Outline, top                       at most 190,760 um2             190,759.2 um2                 frozen
+Cells, slice                       24,000 planned                  23,803 at synthesis           same netlist, 131 added
+Cells, top                         16,000 planned, with repeaters  26,110 at synthesis, 56,107   same netlist, 845 added
+                                                                   placed
+=================================  ==============================  ============================  ============================
 
 14 RTL freeze
 =============
@@ -1080,21 +1119,22 @@ Commit     Change                       Reason
 The change touches the top alone, so the slice's layout and its sign-off
 stand. The top was taken to GDS again on it.
 
-The measured size of both levels at the freeze is listed in the following
-table. Synthesis areas are those of the standard cells alone. Layout counts
-leave out taps and fill.
+The measured size of both levels is listed in the following table, the
+slice at the freeze and the top after the record path change. Synthesis
+areas are those of the standard cells alone. Layout counts leave out taps
+and fill.
 
 =============  ==========================  ==========================  ==========================
 Level          Synthesis                   Layout                      Outline
 =============  ==========================  ==========================  ==========================
 refit_slice    23,803 cells, 11,017        30,674 cells, 6,054.2 um2   180.198 x 91.80 um
-               registers, 4,595.6 um2      (run 7)                     (0.0165 mm2)
-bvh_refit      24,325 cells and the six    53,884 cells, 8,358.0 um2   1,134.054 x 168.21 um
-               slices, 9,675 registers,    (run 15)                    (0.1908 mm2)
-               4,203.1 um2
+               registers, 4,595.6 um2      (runs 7 and 17)             (0.0165 mm2)
+bvh_refit      26,110 cells and the six    56,107 cells, 9,228.3 um2   1,134.054 x 168.21 um
+               slices, 11,127 registers,   (run 16)                    (0.1908 mm2)
+               4,796.9 um2
 =============  ==========================  ==========================  ==========================
 
 The slice outline is derived in section 9.3 from a starting utilization of
 53%, and the unit's outline in section 9.1 from the slice, the band and
-channels of at most 10 um. The unit holds 6 x 30,674 + 53,884 = 237,928
+channels of at most 10 um. The unit holds 6 x 30,674 + 56,107 = 240,151
 placed cells, taps and fill aside.

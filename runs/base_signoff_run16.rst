@@ -80,10 +80,15 @@ uncertainty. The flow's next-stepping count found no endpoint short at
 10 ps in either level. These are the figures that the next stepping's ECO
 starts from (Runs 18 and 19: Next-Stepping ECO of Both Levels).
 
-Not run
--------
+Own checks
+----------
 
-The top's own checks (``make own-checks``) and the hand-off were run on
-these layouts after the sign-off; their results are in the runs index. The
-gate-level runs of the sign-off used the netlist without cell delays, as in
-run 15.
+``make own-checks`` ran on the same layouts after the sign-off, with the
+slice's report of run 17, and passed every check: SLVT and hold-buffer
+shares, channels, aspect and outline, the summed static drop (VDD 1.42%,
+VSS 1.85% against 3%), flat timing in every mode and corner, the scan shift
+of all 16 top chains and 12 slice chains, the four-state reset simulation
+and the completion latency test. The planted faults of the own checks were
+not run again on these layouts; their scripts are unchanged since run 15.
+The gate-level runs of the sign-off used the netlist without cell delays, as
+in run 15.
