@@ -272,7 +272,7 @@ from the mean alone would leave out the spread between early and late
 arrival, about 36 ps in the slice and 62 ps in the top at SS.
 
 The clock arrivals of the base revision are listed in the following table,
-from ``make handoff`` on the slice of run 7 and the top of run 15 with the
+from ``make handoff`` on the slice of run 17 and the top of run 16 with the
 parasitics that the flow extracted. The mean is taken over the registers of
 the level, each midway between its early and late arrival, with macros and
 clock gates left out. Early and late are those of the reference register.
@@ -285,21 +285,22 @@ Level            Clock         Corner   Registers  Mean (ps)  Early (ps)  Late (
 ``refit_slice``  ``core_clk``  SS       11,022     191.854    174.089     209.619
 ``refit_slice``  ``core_clk``  TT       11,022     139.882    127.469     152.294
 ``refit_slice``  ``core_clk``  FF       11,022     111.655    102.131     121.178
-``bvh_refit``    ``core_clk``  SS       9,564      462.999    431.856     494.142
-``bvh_refit``    ``core_clk``  TT       9,564      349.010    323.840     374.178
-``bvh_refit``    ``core_clk``  FF       9,564      285.074    265.593     304.557
-``bvh_refit``    ``lite_clk``  SS       111        445.556    417.042     474.472
-``bvh_refit``    ``lite_clk``  TT       111        341.369    319.823     362.916
-``bvh_refit``    ``lite_clk``  FF       111        280.109    262.743     297.476
+``bvh_refit``    ``core_clk``  SS       11,016     484.885    450.950     518.820
+``bvh_refit``    ``core_clk``  TT       11,016     369.240    343.646     394.836
+``bvh_refit``    ``core_clk``  FF       11,016     303.625    282.780     324.471
+``bvh_refit``    ``lite_clk``  SS       111        444.105    415.450     472.795
+``bvh_refit``    ``lite_clk``  TT       111        339.775    317.250     362.300
+``bvh_refit``    ``lite_clk``  FF       111        278.504    261.218     295.798
 ===============  ============  =======  =========  =========  ==========  =========
 
 The sign-off command extracts the parasitics itself, and its mean arrivals
-at SS are 190.7 ps in the slice and 473.6 ps in the top (Specification,
-section 11). The hand-off files follow the delivered parasitics instead, so
-that an integrator who times the delivered netlist and parasitics with them
-sees the figures of the flow. Each file of the next stepping carries its own
-arrivals in its header. They are not listed here, because its layouts are
-not yet recorded as runs.
+at SS were 190.7 ps in the slice and 473.6 ps in the top of run 15
+(Specification, section 11). The hand-off files follow the delivered
+parasitics instead, so that an integrator who times the delivered netlist
+and parasitics with them sees the figures of the flow. Each file of the
+next stepping carries its own arrivals in its header. Its parasitics are
+extracted as sign-off extracts them, so its mean arrivals at SS are
+190.6 ps in the slice and 496.1 ps in the top for ``core_clk``.
 
 8.3 Check of the constraints
 ----------------------------
@@ -328,15 +329,15 @@ between the levels, whose drops add.
 Level    Power on the workload                Share  Measured drop
 =======  ===================================  =====  ====================================
 Slice    40.6 mW, SRAMs 34.7 mW (run 7)       1.0%   0.24% VDD, 0.26% VSS (runs 6, 7)
-Top      252.2 mW, slices 243.6 mW (run 15)   2.0%   1.18% VDD, 1.59% VSS (run 15)
-Sum                                           3.0%   1.42% VDD, 1.85% VSS (run 15)
+Top      252.8 mW, slices 243.6 mW (run 16)   2.0%   1.18% VDD, 1.59% VSS (run 16)
+Sum                                           3.0%   1.42% VDD, 1.85% VSS (run 16)
 =======  ===================================  =====  ====================================
 
-The top's own cells draw 8.6 mW, and each slice counts in the top with the
+The top's own cells draw 9.2 mW, and each slice counts in the top with the
 40.6 mW of its own run. Nearly all of the top's drop stands at the slices'
 supply pins. The top's power comes from a run without cell delays, so
-glitch power is left out. The next stepping's power and drop are not yet
-measured.
+glitch power is left out. The next stepping's power and drop are those of
+its whole sign-off runs (runs 18 and 19): 40.6 mW and 252.8 mW, with the same drop as the base.
 
 10 Hand-off views
 =================
@@ -371,9 +372,9 @@ ECO scripts          the next stepping's script of each level and the procedures
 ``build/handoff/REVISION/LEVEL``, where REVISION is ``base`` or ``eco``,
 and fails on a missing or empty file. It first checks that the
 clock-to-output arcs of each level's Liberty views grow from FF to TT to
-SS. ``make handoff-base`` and ``make handoff-eco`` do one revision. The
-next stepping is gathered from its own build, which ``make handoff`` does
-not run.
+SS. ``make handoff-base`` and ``make handoff-eco`` do one revision, and
+each builds the views that it gathers. The next stepping's ECO itself is run
+by ``make eco-top``, which ``make signoff`` runs ahead of the hand-off.
 
 10.2 State of the views
 -----------------------
@@ -383,18 +384,19 @@ The state of each view is listed in the following table.
 ===========  =============================  ============================  ============================
 View         Base, slice and top            Next stepping, slice          Next stepping, top
 ===========  =============================  ============================  ============================
-GDS          built, runs 7 and 15           built by its ECO build        built by its ECO build
-LEF          built, runs 7 and 15           built by its ECO build        not yet built
-Liberty      SS, TT and FF, runs 7 and 15   SS, TT and FF                 not yet built
-Netlist      built, runs 7 and 15           built by its ECO build        built by its ECO build
-SPEF         built, runs 7 and 15           built by its ECO build        built by its ECO build
+GDS          built, runs 17 and 16          built, run 18                 built, run 19
+LEF          built, runs 17 and 16          built, run 18                 built, run 19
+Liberty      SS, TT and FF, runs 17 and 16  SS, TT and FF, run 18         SS, TT and FF, run 19
+Netlist      built, runs 17 and 16          built, run 18                 built, run 19
+SPEF         built, runs 17 and 16          built, run 18                 built, run 19
 SDC          both modes, every corner,      both modes, every corner,     both modes, every corner,
              checked                        checked                       checked
 ECO scripts  not part of the base           gathered                      gathered
 ===========  =============================  ============================  ============================
 
-The next stepping's layouts are not yet recorded as runs, so its views are
-gathered as its build leaves them.
+The next stepping's SPEF comes from the same extraction rules but written
+as sign-off extracts, which the ECO repaired on, while the base hands off
+the flow's own extraction.
 
 The top's Liberty view is written for ``func`` alone, so ``shift`` has no
 timing model of its own. Scan shift at the chip level is timed with the
@@ -423,22 +425,24 @@ on these views.
 12 Status and open items
 ========================
 
-The slice has passed its whole sign-off (run 7). The top has been routed to
-GDS on the slice's views, and its whole sign-off passes every check except
-the unit's throughput goal (run 15). The unit misses that goal of about 0.7
-cycles a triangle with 1.458. The AXI4 write data channel carries a record
-write per arrival and bounds the unit at 1.33 (Specification, section 7), so
-the goal cannot be met by this design, and the miss is open. The measured
-figures of both levels are listed in the Specification, section 13.
+Both levels have been routed to GDS in both revisions. The slice passes its
+whole sign-off in the base revision (run 17) and in the next stepping (run 18). The top
+passes every check of its whole sign-off in the base revision except the
+unit's throughput goal (run 16), and passes every check but the same goal in the next stepping (run 19). The unit misses that
+goal of about 0.7 cycles a triangle with 1.433. The AXI4 write data channel
+carries a record write per arrival and bounds the unit at 1.33
+(Specification, section 7), so the goal cannot be met by this design, and
+the miss is open in both revisions. The measured figures of both levels and
+revisions are listed in the Specification, section 13.
 
 The following items are open for the hand-off:
 
-1. The next stepping's top has no LEF or Liberty view yet, so ``make
-   handoff`` fails on them until they are built. The next stepping's
-   sign-off, timing, power and drop are not yet measured at either level.
-2. The top has no Liberty view of ``shift`` (section 10.2).
-3. One extraction serves all three corners, so the parasitics are not
+1. The top has no Liberty view of ``shift`` (section 10.2).
+2. One extraction serves all three corners, so the parasitics are not
    corner-specific.
-4. The standalone constraints match the project's constraints only on the
+3. The standalone constraints match the project's constraints only on the
    layout and parasitics that they were written from. A changed layout
    needs them written again.
+4. The output budgets of the standalone constraints carry a credit for each
+   port that reproduces the port's worst slack under the project's
+   constraints, so they are derived from the project's own timing.

@@ -1043,7 +1043,7 @@ Figure                             Slice              Top
 =================================  =================  =================
 Instances added or moved           136 of 30,689,     856 of 56,113,
                                    0.44%              1.53%
-Resized or swapped in Vt in place  485                226
+Resized or swapped in Vt in place  485                237
 Nets over 110 ps                   0                  0
 Hold at FF, 10 ps uncertainty      +6.2 ps            +5.1 ps
 Setup at SS                        +53.9 ps           +22.4 ps
@@ -1085,7 +1085,7 @@ Max transition, clock              80 ps, every corner             68.5 ps slice
 Hold buffers                       under 8% of cell area           2.26% slice, 4.30% top        2.26% slice, 4.28% top
 Instances added or moved           at most 4% (next stepping)      \-                            0.44% slice, 1.53% top
 Node completion latency            at most 6 cycles, uncontended   5 cycles, all 36 pairs        same RTL
-Static IR drop                     3% per rail, 1.0% slice,        sum 1.42% VDD, 1.85% VSS      see runs 18 and 19
+Static IR drop                     3% per rail, 1.0% slice,        sum 1.42% VDD, 1.85% VSS      sum 1.42% VDD, 1.85% VSS
                                    2.0% top
 Cycles a triangle, slice           at most 4.0                     3.422, 3.820 in the top       same RTL
 Cycles a triangle, unit            about 0.7 (bound 1.33)          1.433, not met                same RTL, not met

@@ -37,4 +37,8 @@ Run  Level        Commit    Stage        WNS ps   TNS ps    Hold    Overflow  DR
 13   bvh_refit    27ac66d   GDS          +51.3    0         +12.1   69        \-      57.4     ``top_signoff.rst`` (hold cells 9.62%)
 14   bvh_refit    e631e0a   GDS          +53.9    0         +5.0    906       \-      57.0     ``top_hold_repair.rst`` (hold cells 1.43%)
 15   bvh_refit    e631e0a   sign-off     +63.6    0         +8.9    349       0       57.1     ``top_signoff_run15.rst``, ``top_hold_repair.rst``
+16   bvh_refit    bf6a97f   sign-off     +22.2    0         +5.6    205       0       57.5     ``base_signoff_run16.rst``, ``top_throughput_attempts.rst``
+17   refit_slice  bf6a97f   sign-off     +53.9    0         +11.2   0         0       62.5     ``base_signoff_run16.rst`` (layout of run 7)
+18   refit_slice  0f82c80*  ECO sign-off +53.9    0         +6.2    \-        0       62.6     ``eco_signoff_run18.rst`` (PASS)
+19   bvh_refit    0f82c80*  ECO sign-off +22.4    0         +5.1    \-        0       57.6     ``eco_signoff_run18.rst`` (FAIL on the goal only)
 ===  ===========  ========  ===========  =======  ========  ======  ========  ======  =======  ================================

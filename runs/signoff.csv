@@ -14,6 +14,22 @@ bvh_refit,setup_slack_ns,0.02221
 bvh_refit,synth_cells,26110
 bvh_refit,timed_endpoints,51094
 bvh_refit,wire_length_um,1.84051e+06
+bvh_refit_eco,bench_cycles_per_triangle,1.433
+bvh_refit_eco,bench_gather_hit_pct,85.03
+bvh_refit_eco,cell_area_um2,9291.21
+bvh_refit_eco,core_area_um2,83641.6
+bvh_refit_eco,die_area_um2,190759
+bvh_refit_eco,eco_touched_pct,1.50302
+bvh_refit_eco,excepted_endpoints,28
+bvh_refit_eco,exceptions,6
+bvh_refit_eco,hold_slack_ns,0.005107
+bvh_refit_eco,max_delays_ns,1
+bvh_refit_eco,period_ns,1
+bvh_refit_eco,power_mw,252.831
+bvh_refit_eco,setup_slack_ns,0.022425
+bvh_refit_eco,synth_cells,26110
+bvh_refit_eco,timed_endpoints,51094
+bvh_refit_eco,wire_length_um,1.8424e+06
 refit_slice,bench_cycles_per_triangle,3.422
 refit_slice,bench_gather_hit_pct,85.03
 refit_slice,cell_area_um2,6054.68
@@ -29,3 +45,19 @@ refit_slice,setup_slack_ns,0.053948
 refit_slice,synth_cells,23803
 refit_slice,timed_endpoints,45640
 refit_slice,wire_length_um,270537
+refit_slice_eco,bench_cycles_per_triangle,3.422
+refit_slice_eco,bench_gather_hit_pct,85.03
+refit_slice_eco,cell_area_um2,6063.97
+refit_slice_eco,core_area_um2,15959.3
+refit_slice_eco,die_area_um2,16542.2
+refit_slice_eco,eco_touched_pct,0.441344
+refit_slice_eco,excepted_endpoints,4
+refit_slice_eco,exceptions,5
+refit_slice_eco,hold_slack_ns,0.006191
+refit_slice_eco,max_delays_ns,0.5
+refit_slice_eco,period_ns,1
+refit_slice_eco,power_mw,40.6029
+refit_slice_eco,setup_slack_ns,0.053895
+refit_slice_eco,synth_cells,23803
+refit_slice_eco,timed_endpoints,45640
+refit_slice_eco,wire_length_um,270652
