@@ -71,7 +71,7 @@ if {$view eq "check"} {
         continue
       }
       set slow [dict get $slow_arcs $key]
-      lappend ratios [expr {$fast / $slow}]
+      lappend ratios [expr {double($fast) / $slow}]
       if {$fast >= $slow} {
         lappend wrong [format "%s from %s: %.1f ps against %.1f ps" {*}$key $fast $slow]
       }
