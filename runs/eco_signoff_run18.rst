@@ -2,9 +2,9 @@
 .. eco_signoff_run18.rst : next-stepping ECO of both levels and its sign-off
 .. ===========================================================================
 
-==============================================
+================================================
 Runs 18 and 19: Next-Stepping ECO of Both Levels
-==============================================
+================================================
 
 The next stepping raises hold uncertainty to 10 ps and lowers the data
 transition limit to 110 ps. ``make eco-slice`` ran the slice's ECO script on
@@ -79,8 +79,10 @@ counted as failed rather than open::
 A run with ``--only bench,goals`` at commit 0c56fff, which holds the row,
 shows the goal open under it (``[open: 1.433 against 0.7, the same RTL as
 the base ...]``), while the goals on the die area and the touched share
-have no figure in such a run. The whole run was not repeated, so run 19's
-recorded verdict is SIGNOFF FAIL with every other check passed. The slice's
+have no figure in such a run. Run 19's recorded verdict is therefore SIGNOFF FAIL with
+every other check passed. The clean-checkout run 23 repeated the whole
+sign-off on the same database with the row in place and gave SIGNOFF OPEN
+(Runs 20 to 23: Clean-Checkout Sign-off of Release 1.0). The slice's
 next stepping also gave SIGNOFF PASS with ``--release`` (30 passed).
 
 The data transition limit of 110 ps cannot be set a second time in a
