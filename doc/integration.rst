@@ -384,15 +384,18 @@ The state of each view is listed in the following table.
 ===========  =============================  ============================  ============================
 View         Base, slice and top            Next stepping, slice          Next stepping, top
 ===========  =============================  ============================  ============================
-GDS          built, runs 17 and 16          built, run 18                 built, run 19
-LEF          built, runs 17 and 16          built, run 18                 built, run 19
-Liberty      SS, TT and FF, runs 17 and 16  SS, TT and FF, run 18         SS, TT and FF, run 19
-Netlist      built, runs 17 and 16          built, run 18                 built, run 19
-SPEF         built, runs 17 and 16          built, run 18                 built, run 19
+GDS          built, runs 20 and 21          built, run 22                 built, run 23
+LEF          built, runs 20 and 21          built, run 22                 built, run 23
+Liberty      SS, TT and FF, runs 20 and 21  SS, TT and FF, run 22         SS, TT and FF, run 23
+Netlist      built, runs 20 and 21          built, run 22                 built, run 23
+SPEF         built, runs 20 and 21          built, run 22                 built, run 23
 SDC          both modes, every corner,      both modes, every corner,     both modes, every corner,
              checked                        checked                       checked
 ECO scripts  not part of the base           gathered                      gathered
 ===========  =============================  ============================  ============================
+
+All views of the table were built by the clean-checkout ``make signoff`` of
+release 1.0 at commit ba8172e, from the databases of runs 20 to 23.
 
 The next stepping's SPEF comes from the same extraction rules but written
 as sign-off extracts, which the ECO repaired on, while the base hands off
@@ -425,21 +428,25 @@ on these views.
 12 Status and open items
 ========================
 
-Both levels have been routed to GDS in both revisions. The slice passes its
-whole sign-off in the base revision (run 17) and in the next stepping (run 18). The top
-passes every check of its whole sign-off in the base revision except the
-unit's throughput goal (run 16), and passes every check but the same goal in the next stepping (run 19). The unit misses that
-goal of about 0.7 cycles a triangle with 1.433. The AXI4 write data channel
-carries a record write per arrival and bounds the unit at 1.33
-(Specification, section 7), so the goal cannot be met by this design, and
-the miss is open in both revisions. The measured figures of both levels and
-revisions are listed in the Specification, section 13.
+Release 1.0 is commit ba8172e. Both levels have been routed to GDS in both
+revisions, and one ``make signoff`` from a clean checkout judged all four
+(runs 20 to 23). The slice passes its whole sign-off in the base revision
+(run 20) and in the next stepping (run 22). The top passes every check of
+its whole sign-off but the unit's throughput goal, in the base revision (run
+21) and in the next stepping (run 23). The unit misses that goal of about
+0.7 cycles a triangle with 1.433. The AXI4 write data channel carries a
+record write per arrival and bounds the unit at 1.33 (Specification,
+section 7), so the goal cannot be met by this design, and the miss is open
+in both revisions. The measured figures of both levels and revisions are
+listed in the Specification, section 13.
 
 The following items are open for the hand-off:
 
 1. The top has no Liberty view of ``shift`` (section 10.2).
 2. One extraction serves all three corners, so the parasitics are not
-   corner-specific.
+   corner-specific. The PDK's extraction rules have one corner, and the
+   sign-off command's own three corner parasitics of the top were the same
+   file byte for byte (run 21).
 3. The standalone constraints match the project's constraints only on the
    layout and parasitics that they were written from. A changed layout
    needs them written again.

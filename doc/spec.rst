@@ -1036,7 +1036,8 @@ nets that run through the middle channel, where no row is, are held to M5 to
 M7 instead, since no cell can be placed along them. The top's script reads
 the slice's next-stepping views, one Liberty view a corner, each written in
 a session of its own. The results are listed in the following table, from
-the ECO runs 18 and 19.
+the ECO runs 18 and 19, which the clean-checkout runs 22 and 23 repeated
+with the same databases.
 
 =================================  =================  =================
 Figure                             Slice              Top
@@ -1067,8 +1068,9 @@ The sign-off configurations are ``signoff/refit_slice.toml`` and
 next stepping. All use the modes and clock names of section 3.1.
 
 The targets and their measured figures are listed in the following table.
-Base figures come from runs 16 and 17 at commit bf6a97f, and next-stepping
-figures from runs 18 and 19. Paths through the SRAMs are timed on their
+The figures come from the clean-checkout sign-off of release 1.0 at commit
+ba8172e, runs 20 and 21 for the base and runs 22 and 23 for the next
+stepping, and equal those of runs 16 to 19. Paths through the SRAMs are timed on their
 typical-only views, so the slack figures are estimates for those paths.
 
 =================================  ==============================  ============================  ============================
@@ -1138,3 +1140,24 @@ The slice outline is derived in section 9.3 from a starting utilization of
 53%, and the unit's outline in section 9.1 from the slice, the band and
 channels of at most 10 um. The unit holds 6 x 30,674 + 56,107 = 240,151
 placed cells, taps and fill aside.
+
+15 Release 1.0
+==============
+
+Release 1.0 is commit ba8172e. One ``make signoff`` from a clean checkout of
+that commit rebuilt both levels in both revisions, with the same databases
+as runs 16 to 19, and gave the verdicts listed in the following table (runs
+20 to 23). The own checks of both revisions and the hand-off passed in the
+same run.
+
+=================  ==================================  ==================================
+Level              Base                                Next stepping
+=================  ==================================  ==================================
+``refit_slice``    SIGNOFF PASS (run 20), signed off   SIGNOFF PASS (run 22), signed off
+``bvh_refit``      SIGNOFF OPEN (run 21)               SIGNOFF OPEN (run 23)
+=================  ==================================  ==================================
+
+The top is not signed off in either revision, because the unit's
+throughput of 1.433 cycles a triangle misses the goal of about 0.7, against
+a bound of 1.33 that the AXI4 write data channel sets (section 7). The
+Release 1.0 Notes list what is delivered and what stays open.
