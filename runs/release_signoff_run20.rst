@@ -87,11 +87,12 @@ modes and at every corner. The log holds no failing line.
 Reproduction
 ------------
 
-Every database, DEF, netlist and SPEF of the flow came out byte for byte the
-same as those of the working build on which runs 16 to 19 were made. The
-merged GDS files differ only in the time stamps of their structures
-(178 records in the slice, 214 in the top, no other record), and the ECO
-stages' SPEF files only in their date line. The touched-instance reports
+Every database, DEF, netlist, Liberty view and LEF abstract of the four
+build folders came out byte for byte the same as those of the working build
+on which runs 16 to 19 were made, and so did the base SPEF files. The ECO
+stages' SPEF files differ only in their date line. The merged GDS files
+differ only in the time stamps of their structures (178 records in the
+slice, 214 in the top, no other record, compared record by record). The touched-instance reports
 written by both ECO stages equal the committed ones, and the clone's
 working tree was unchanged after the run. The figures of runs 20 to 22
 equal those of runs 16 to 18 in every digit that the reports print, and
