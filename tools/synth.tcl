@@ -68,7 +68,12 @@ if {$top eq "bvh_refit"} {
   read_rtl -top $top $sources
   set_reset_inputs {rst_n}
 }
-read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+# a speed grade has constraints of its own
+set sdc_dir constraints
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set sdc_dir constraints/$::env(FLOW_GRADE)
+}
+read_sdc -read_dir /opt/signoff $sdc_dir/$top.func.sdc
 
 # ---------------------------------------------------------------------------
 # Synthesis
