@@ -2,6 +2,21 @@
 # platform.tcl : ASAP7 views read by the layout stages
 # ===========================================================================
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# ---------------------------------------------------------------------------
+# Configuration
+# ---------------------------------------------------------------------------
+# FLOW_GRADE names a speed grade (8533), which has a build folder, constraints
+# and settings of its own. Without it the base revision is built.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  set grade        $::env(FLOW_GRADE)
+  set grade_suffix _$grade
+  set sdc_dir      constraints/$grade
+} else {
+  set grade        ""
+  set grade_suffix ""
+  set sdc_dir      constraints
+}
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
 
 # ---------------------------------------------------------------------------

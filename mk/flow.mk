@@ -1,14 +1,23 @@
 # ===========================================================================
 # flow.mk : synthesis and layout stages of the slice and the top
 # ===========================================================================
-SLICE_BUILD := $(BUILD)/refit_slice
-TOP_BUILD   := $(BUILD)/bvh_refit
+# A speed grade (FLOW_GRADE=8533) builds in folders of its own, from its own
+# constraints and settings, and is judged by its own configurations.
+FLOW_GRADE     ?=
+GRADE_SUFFIX   := $(if $(FLOW_GRADE),_$(FLOW_GRADE))
+GRADE_TAG      := $(if $(FLOW_GRADE),-$(FLOW_GRADE))
+SDC_DIR        := constraints$(if $(FLOW_GRADE),/$(FLOW_GRADE))
+export FLOW_GRADE
+
+SLICE_BUILD := $(BUILD)/refit_slice$(GRADE_SUFFIX)
+TOP_BUILD   := $(BUILD)/bvh_refit$(GRADE_SUFFIX)
 
 FLOW_RTL_LIB   := rtl/lib/refit_pkg.sv $(filter-out rtl/lib/refit_pkg.sv,$(sort $(wildcard rtl/lib/*.sv)))
 FLOW_RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
 FLOW_RTL_TOP   := $(sort $(wildcard rtl/top/*.sv))
 
-SLICE_LAYOUT := flow/platform.tcl flow/refit_slice/settings.tcl constraints/refit_slice.func.sdc
+SLICE_LAYOUT := flow/platform.tcl flow/refit_slice/settings.tcl $(SDC_DIR)/refit_slice.func.sdc \
+                $(if $(FLOW_GRADE),flow/refit_slice/settings_$(FLOW_GRADE).tcl)
 
 .PHONY: synth-slice synth-top floorplan-slice gpl-slice place-slice abstract-slice equivalence-slice \
         early-slice early-top check-slice check-slice-fault flow-ci FORCE \
@@ -36,7 +45,7 @@ run_logged = $(2) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
 synth-slice: $(SLICE_BUILD)/1_synth.v
 synth-top: $(TOP_BUILD)/1_synth.v
 
-$(SLICE_BUILD)/1_synth.stamp: tools/synth.tcl constraints/refit_slice.func.sdc \
+$(SLICE_BUILD)/1_synth.stamp: tools/synth.tcl $(SDC_DIR)/refit_slice.func.sdc \
                               $(FLOW_RTL_LIB) $(FLOW_RTL_SLICE) FORCE
 	$(content_stamp)
 
@@ -45,7 +54,7 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.stamp
 	  $(SYNTHESIZE) refit_slice $(SLICE_BUILD) $(FLOW_RTL_LIB) $(FLOW_RTL_SLICE))
 	@cat $(SLICE_BUILD)/reports/1_synth_results.rpt
 
-$(TOP_BUILD)/1_synth.stamp: tools/synth.tcl constraints/bvh_refit.func.sdc \
+$(TOP_BUILD)/1_synth.stamp: tools/synth.tcl $(SDC_DIR)/bvh_refit.func.sdc \
                             $(FLOW_RTL_LIB) $(FLOW_RTL_SLICE) $(FLOW_RTL_TOP) FORCE
 	$(content_stamp)
 
@@ -91,7 +100,7 @@ $(SLICE_BUILD)/3_place.odb $(SLICE_BUILD)/3_place.def $(SLICE_BUILD)/3_place.v &
 # ---------------------------------------------------------------------------
 # Slice clock tree and routing
 # ---------------------------------------------------------------------------
-SLICE_TIMING := $(SLICE_LAYOUT) constraints/refit_slice.shift.sdc flow/refit_slice/scenes.tcl $(LAYOUT_HOOKS)
+SLICE_TIMING := $(SLICE_LAYOUT) $(SDC_DIR)/refit_slice.shift.sdc flow/refit_slice/scenes.tcl $(LAYOUT_HOOKS)
 SLICE_RUN    := LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT)
 
 cts-slice: $(SLICE_BUILD)/4_cts.odb
@@ -146,7 +155,7 @@ views-slice: $(SLICE_VIEWS)
 abstract-slice: views-slice
 
 $(SLICE_BUILD)/views.stamp: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/platform.tcl \
-                            constraints/refit_slice.func.sdc flow/refit_slice/views.tcl FORCE
+                            $(SDC_DIR)/refit_slice.func.sdc flow/refit_slice/views.tcl FORCE
 	$(content_stamp)
 
 $(SLICE_VIEWS) &: $(SLICE_BUILD)/views.stamp
@@ -178,12 +187,12 @@ clock-slew-slice-fault: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef
 # ---------------------------------------------------------------------------
 # One whole run at a time; timing-slice is the short check between layouts.
 timing-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds
-	signoff run signoff/refit_slice.toml --only slack,electrical --out $(BUILD)/signoff-timing-slice
+	signoff run signoff/refit_slice$(GRADE_SUFFIX).toml --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff-timing-slice$(GRADE_TAG)
 
 # The clock slew check runs whatever the verdict, and either failing fails.
 signoff-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)
 	status=0; \
-	signoff run signoff/refit_slice.toml --out $(BUILD)/signoff-slice || status=$$?; \
+	signoff run signoff/refit_slice$(GRADE_SUFFIX).toml --out $(BUILD)/signoff-slice$(GRADE_TAG) || status=$$?; \
 	$(MAKE) clock-slew-slice || status=1; \
 	exit $$status
 

@@ -6,7 +6,8 @@
 # report then lists the paths to and from the slices as unconstrained.
 TOP_SLICE_LEF ?= $(SLICE_BUILD)/refit_slice.lef
 TOP_SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/refit_slice_slow.lib)
-TOP_LAYOUT    := flow/platform.tcl flow/bvh_refit/settings.tcl constraints/bvh_refit.func.sdc \
+TOP_LAYOUT    := flow/platform.tcl flow/bvh_refit/settings.tcl $(SDC_DIR)/bvh_refit.func.sdc \
+                 $(if $(FLOW_GRADE),flow/bvh_refit/settings_$(FLOW_GRADE).tcl) \
                  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_VIEWS      = SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_VIEWS=$(SLICE_BUILD)/refit_slice \
                  LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS)
@@ -67,7 +68,7 @@ $(TOP_BUILD)/bvh_refit_placed.png: $(TOP_BUILD)/picture.stamp
 # ---------------------------------------------------------------------------
 # Clock trees and routing
 # ---------------------------------------------------------------------------
-TOP_TIMING := $(TOP_LAYOUT) constraints/bvh_refit.shift.sdc flow/bvh_refit/scenes.tcl $(TOP_LAYOUT_HOOKS) $(LAYOUT_HOOKS) \
+TOP_TIMING := $(TOP_LAYOUT) $(SDC_DIR)/bvh_refit.shift.sdc flow/bvh_refit/scenes.tcl $(TOP_LAYOUT_HOOKS) $(LAYOUT_HOOKS) \
               $(SLICE_BUILD)/refit_slice_fast.lib
 
 cts-top: $(TOP_BUILD)/4_cts.odb
@@ -147,12 +148,12 @@ clock-slew-top-fault: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 # ---------------------------------------------------------------------------
 # One whole run at a time; timing-top is the short check between layouts.
 timing-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
-	signoff run signoff/bvh_refit.toml --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff-timing-top
+	signoff run signoff/bvh_refit$(GRADE_SUFFIX).toml --only slack,electrical -j $(THREADS) --out $(BUILD)/signoff-timing-top$(GRADE_TAG)
 
 # The clock slew check runs whatever the verdict, and either failing fails.
 signoff-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
 	status=0; \
-	signoff run signoff/bvh_refit.toml -j $(THREADS) --out $(BUILD)/signoff-top || status=$$?; \
+	signoff run signoff/bvh_refit$(GRADE_SUFFIX).toml -j $(THREADS) --out $(BUILD)/signoff-top$(GRADE_TAG) || status=$$?; \
 	$(MAKE) clock-slew-top || status=1; \
 	exit $$status
 

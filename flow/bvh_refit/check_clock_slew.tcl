@@ -15,7 +15,7 @@ foreach file [set ${corner}_liberty_files] {
 read_liberty $::env(SLICE_VIEWS)_$corner.lib
 read_db $::env(CHECK_DATABASE)
 set ::clock_tree_built 1
-read_sdc constraints/bvh_refit.$mode.sdc
+read_sdc $sdc_dir/bvh_refit.$mode.sdc
 read_spef $::env(CHECK_SPEF)
 
 # ---------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ===========================================================================
 source flow/platform.tcl
 source flow/bvh_refit/settings.tcl
-set build build/bvh_refit
+set build build/bvh_refit$grade_suffix
 
 foreach file $lef_files {
   read_lef $file
@@ -17,7 +17,7 @@ if {$::env(SLICE_LIB) ne ""} {
 }
 read_verilog $build/1_synth.v
 link_design bvh_refit
-read_sdc constraints/bvh_refit.func.sdc
+read_sdc $sdc_dir/bvh_refit.func.sdc
 
 set block [ord::get_db_block]
 

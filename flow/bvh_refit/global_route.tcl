@@ -3,7 +3,7 @@
 # ===========================================================================
 source flow/platform.tcl
 source flow/bvh_refit/settings.tcl
-set build   build/bvh_refit
+set build   build/bvh_refit$grade_suffix
 set reports $build/reports
 file mkdir $reports
 

@@ -7,11 +7,13 @@
 # evenly than OpenROAD's, which sign-off follows, and read a quarter of the
 # drop, so this runs in OpenROAD on the DEF.
 source flow/platform.tcl
+set build build/bvh_refit$grade_suffix
+
 foreach file $lef_files {
   read_lef $file
 }
 read_lef $::env(SLICE_LEF)
-read_def build/bvh_refit/2_3_pdn.def
+read_def $build/2_3_pdn.def
 
 # ---------------------------------------------------------------------------
 # Resistances
@@ -50,7 +52,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set status 0
 foreach net {VDD VSS} {
-  set file build/bvh_refit/reports/grid_drop_$net.csv
+  set file $build/reports/grid_drop_$net.csv
   analyze_power_grid -net $net -voltage_file $file
   set worst 0.0
   set csv [open $file]

@@ -2,7 +2,7 @@
 # picture.tcl : picture of the placed top
 # ===========================================================================
 source flow/platform.tcl
-set build build/bvh_refit
+set build build/bvh_refit$grade_suffix
 
 foreach file $lef_files {
   read_lef $file

@@ -2,7 +2,7 @@
 # picture_routed.tcl : picture of the routed top
 # ===========================================================================
 source flow/platform.tcl
-set build build/bvh_refit
+set build build/bvh_refit$grade_suffix
 
 foreach file $lef_files {
   read_lef $file

@@ -3,7 +3,7 @@
 # ===========================================================================
 source flow/platform.tcl
 source flow/bvh_refit/settings.tcl
-set build build/bvh_refit
+set build build/bvh_refit$grade_suffix
 
 foreach file $slow_liberty_files {
   read_liberty $file
@@ -12,7 +12,7 @@ if {$::env(SLICE_LIB) ne ""} {
   read_liberty $::env(SLICE_LIB)
 }
 read_db $build/2_1_floorplan.odb
-read_sdc constraints/bvh_refit.func.sdc
+read_sdc $sdc_dir/bvh_refit.func.sdc
 
 # ---------------------------------------------------------------------------
 # Edges

@@ -3,7 +3,7 @@
 # ===========================================================================
 source flow/platform.tcl
 source flow/bvh_refit/settings.tcl
-set build build/bvh_refit
+set build build/bvh_refit$grade_suffix
 file mkdir $build/reports
 
 foreach file $slow_liberty_files {
@@ -13,7 +13,7 @@ if {$::env(SLICE_LIB) ne ""} {
   read_liberty $::env(SLICE_LIB)
 }
 read_db $build/2_3_pdn.odb
-read_sdc constraints/bvh_refit.func.sdc
+read_sdc $sdc_dir/bvh_refit.func.sdc
 source $platform/setRC.tcl
 set_wire_rc -signal -layers $estimate_layers
 

@@ -33,7 +33,7 @@ foreach mode {func shift} {
 # final layout read the constraints as they are.
 proc read_constraints {{repair 1}} {
   foreach mode {func shift} clock {core_clk scan_clk} {
-    read_sdc -mode $mode constraints/bvh_refit.$mode.sdc
+    read_sdc -mode $mode $::sdc_dir/bvh_refit.$mode.sdc
     if {!$repair} {
       continue
     }

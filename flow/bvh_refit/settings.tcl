@@ -135,3 +135,10 @@ set hold_repair_options {}
 # Finish
 # ---------------------------------------------------------------------------
 set fill_cells         {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+if {$grade ne ""} {
+  source flow/bvh_refit/settings_$grade.tcl
+}

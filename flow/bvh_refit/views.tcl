@@ -2,7 +2,7 @@
 # views.tcl : top abstract and timing views for hand-off
 # ===========================================================================
 source flow/platform.tcl
-set build build/bvh_refit
+set build build/bvh_refit$grade_suffix
 set view  $::env(VIEW)
 
 # ---------------------------------------------------------------------------
@@ -115,7 +115,7 @@ foreach file [concat [set ${view}_liberty_files] [list $::env(SLICE_VIEWS)_$view
 read_db $build/6_final.odb
 
 file mkdir $build/views
-set constraints [open constraints/bvh_refit.func.sdc]
+set constraints [open $sdc_dir/bvh_refit.func.sdc]
 set text        [read $constraints]
 close $constraints
 regsub -all -line {^set_driving_cell .*$} $text {} text

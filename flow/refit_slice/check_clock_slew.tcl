@@ -14,7 +14,7 @@ foreach file [set ${corner}_liberty_files] {
 }
 read_db $::env(CHECK_DATABASE)
 set ::clock_tree_built 1
-read_sdc constraints/refit_slice.$mode.sdc
+read_sdc $sdc_dir/refit_slice.$mode.sdc
 read_spef $::env(CHECK_SPEF)
 
 # ---------------------------------------------------------------------------

@@ -3,7 +3,7 @@
 # ===========================================================================
 source flow/platform.tcl
 source flow/refit_slice/settings.tcl
-set build build/refit_slice
+set build build/refit_slice$grade_suffix
 
 foreach file $lef_files {
   read_lef $file
@@ -13,7 +13,7 @@ foreach file $slow_liberty_files {
 }
 read_verilog $build/1_synth.v
 link_design refit_slice
-read_sdc constraints/refit_slice.func.sdc
+read_sdc $sdc_dir/refit_slice.func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
@@ -72,6 +72,9 @@ set rows      [expr {int(ceil(($macro_y + $column_h + $macro_keepout - $core_y0)
 set core_h    [expr {$rows * $row_h}]
 set core_w    [expr {($cell_area + $macro_area) / $core_utilization / $core_h}]
 set core_w    [expr {ceil($core_w / $site_w) * $site_w}]
+if {[info exists core_width]} {
+  set core_w $core_width
+}
 set core_x1   [expr {$core_x0 + $core_w}]
 set core_y1   [expr {$core_y0 + $core_h}]
 set die_x1    [expr {$core_x1 + $core_margin}]

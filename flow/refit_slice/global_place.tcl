@@ -3,13 +3,13 @@
 # ===========================================================================
 source flow/platform.tcl
 source flow/refit_slice/settings.tcl
-set build build/refit_slice
+set build build/refit_slice$grade_suffix
 
 foreach file $slow_liberty_files {
   read_liberty $file
 }
 read_db $build/2_floorplan.odb
-read_sdc constraints/refit_slice.func.sdc
+read_sdc $sdc_dir/refit_slice.func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -3,7 +3,7 @@
 # ===========================================================================
 source flow/platform.tcl
 source flow/refit_slice/settings.tcl
-set build   build/refit_slice
+set build   build/refit_slice$grade_suffix
 set reports $build/reports
 file mkdir $reports
 

@@ -30,7 +30,7 @@ foreach mode {func shift} {
 # whenever the wires change much, to measure the budgets anew.
 proc read_constraints {} {
   foreach mode {func shift} {
-    read_sdc -mode $mode constraints/refit_slice.$mode.sdc
+    read_sdc -mode $mode $::sdc_dir/refit_slice.$mode.sdc
   }
   set_mode func
 }

@@ -104,3 +104,10 @@ set sram_hold_buffer  BUFx2_ASAP7_75t_R
 # Finish
 # ---------------------------------------------------------------------------
 set fill_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+if {$grade ne ""} {
+  source flow/refit_slice/settings_$grade.tcl
+}

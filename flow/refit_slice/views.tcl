@@ -2,7 +2,7 @@
 # views.tcl : slice abstract and timing view for the top
 # ===========================================================================
 source flow/platform.tcl
-set build build/refit_slice
+set build build/refit_slice$grade_suffix
 set view  $::env(VIEW)
 
 # ---------------------------------------------------------------------------
@@ -28,7 +28,7 @@ foreach file [set ${view}_liberty_files] {
 read_db $build/6_final.odb
 
 file mkdir $build/views
-set constraints [open constraints/refit_slice.func.sdc]
+set constraints [open $sdc_dir/refit_slice.func.sdc]
 set text        [read $constraints]
 close $constraints
 regsub -all -line {^set_driving_cell .*$} $text {} text
