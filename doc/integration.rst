@@ -406,6 +406,19 @@ timing model of its own. Scan shift at the chip level is timed with the
 ``shift`` constraints on the delivered netlist and parasitics until one
 is written.
 
+10.3 Liberty views by mode
+--------------------------
+
+Each level has a Liberty view of each mode at every corner, in every
+revision, and the ``shift`` views are written as in section 10.1 from the
+``shift`` constraints. The ``func`` views (``LEVEL_CORNER.lib``, library
+``LEVEL_CORNER``) serve functional timing, and are the slice views that the
+top's flow reads. The ``shift`` views (``LEVEL_shift_CORNER.lib``, library
+``LEVEL_shift_CORNER``) serve the timing of scan shift at the chip level, and
+the top's ``shift`` view is written with the slice's ``shift`` view of the
+same corner. The reset pins are held inactive in ``shift``, so they carry no
+arc in the ``shift`` views.
+
 11 Figures on typical-only SRAM views
 =====================================
 

@@ -21,6 +21,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
 
+# The date of writing is left out, so that a rebuild gives the same file.
+exec sed -i {0,/^\*DATE /s/^\*DATE .*$/*DATE ""/} $::env(EXTRACT_SPEF)
+
 # The extraction writes no net without wire. An unread input port's net
 # (the spare bits of m_axi_rdata at the top) then has no entry, which a
 # reader takes for a net that lacks parasitics. Each net that joins ports

@@ -11,7 +11,7 @@ ECO_SDC        := constraints/eco
 # the specification's share of a level's instances that may be added or moved
 ECO_TOUCHED_LIMIT ?= 4.0
 
-.PHONY: eco-slice eco-gds-slice eco-views-slice
+.PHONY: eco-slice eco-gds-slice eco-views-slice eco-views-slice-shift
 
 # ---------------------------------------------------------------------------
 # Slice ECO on its routed database
@@ -58,6 +58,22 @@ $(ECO_SLICE_VIEWS) &: $(SLICE_ECO)/views.stamp
 	done
 	cmp $(SLICE_ECO)/refit_slice.lef $(ECO_SLICE_BASE)/refit_slice.lef
 
+# The shift mode's views, from the next stepping's shift constraints. The top's
+# ECO stage reads the func views alone.
+ECO_SLICE_SHIFT_VIEWS := $(foreach corner,slow typical fast,$(SLICE_ECO)/refit_slice_shift_$(corner).lib)
+
+eco-views-slice-shift: $(ECO_SLICE_SHIFT_VIEWS)
+
+$(SLICE_ECO)/views_shift.stamp: $(SLICE_ECO)/6_final.odb $(SLICE_ECO)/6_final.spef flow/platform.tcl \
+                                $(ECO_SDC)/refit_slice.shift.sdc flow/refit_slice/eco_views.tcl FORCE
+	$(content_stamp)
+
+$(ECO_SLICE_SHIFT_VIEWS) &: $(SLICE_ECO)/views_shift.stamp
+	for view in slow typical fast; do \
+	  $(call run_logged,$(SLICE_ECO)/logs/views_shift_$$view.log,\
+	    ECO_BUILD=$(SLICE_ECO) VIEW=$$view VIEW_MODE=shift $(LAYOUT) flow/refit_slice/eco_views.tcl); \
+	done
+
 # ---------------------------------------------------------------------------
 # Top ECO on its routed database
 # ---------------------------------------------------------------------------
@@ -72,7 +88,7 @@ ECO_TOP_INPUTS := $(ECO_TOP_BASE)/6_final.odb $(ECO_TOP_BASE)/6_final.def flow/p
                   $(ECO_SLICE_VIEWS) $(SLICE_ECO)/6_final.gds
 ECO_TOP_FINAL  := $(foreach kind,odb def v gds spef,$(TOP_ECO)/6_final.$(kind))
 
-.PHONY: eco-top eco-gds-top eco-views-top
+.PHONY: eco-top eco-gds-top eco-views-top eco-views-top-shift
 
 eco-top: $(TOP_ECO)/6_final.odb
 eco-gds-top: $(TOP_ECO)/6_final.gds
@@ -110,6 +126,27 @@ $(ECO_TOP_VIEWS) &: $(TOP_ECO)/views.stamp
 	for view in lef slow typical fast; do \
 	  $(call run_logged,$(TOP_ECO)/logs/views_$$view.log,\
 	    ECO_BUILD=$(TOP_ECO) VIEW=$$view SLICE_VIEWS=$(SLICE_ECO)/refit_slice $(LAYOUT) flow/bvh_refit/eco_views.tcl); \
+	done
+
+# The shift mode's views, each with the next-stepping slice's shift view of
+# the same corner, and checked for corner order as the func views are.
+ECO_TOP_SHIFT_VIEWS := $(foreach corner,slow typical fast,$(TOP_ECO)/bvh_refit_shift_$(corner).lib)
+
+eco-views-top-shift: $(ECO_TOP_SHIFT_VIEWS)
+	$(call run_logged,$(TOP_ECO)/logs/views_shift_check.log,\
+	  VIEW=check CHECK_VIEWS="$(foreach corner,fast typical slow,$(TOP_ECO)/bvh_refit_shift_$(corner).lib)" \
+	  $(LAYOUT) flow/bvh_refit/views.tcl)
+	@grep -E '^(PASS|FAIL)' $(TOP_ECO)/logs/views_shift_check.log
+
+$(TOP_ECO)/views_shift.stamp: $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef $(ECO_SLICE_SHIFT_VIEWS) flow/platform.tcl \
+                              $(ECO_SDC)/bvh_refit.shift.sdc flow/bvh_refit/eco_views.tcl FORCE
+	$(content_stamp)
+
+$(ECO_TOP_SHIFT_VIEWS) &: $(TOP_ECO)/views_shift.stamp
+	for view in slow typical fast; do \
+	  $(call run_logged,$(TOP_ECO)/logs/views_shift_$$view.log,\
+	    ECO_BUILD=$(TOP_ECO) VIEW=$$view VIEW_MODE=shift SLICE_VIEWS=$(SLICE_ECO)/refit_slice \
+	    $(LAYOUT) flow/bvh_refit/eco_views.tcl); \
 	done
 
 # ---------------------------------------------------------------------------

@@ -1,10 +1,11 @@
 # ===========================================================================
-# handoff.mk : top views and the hand-off set of both revisions
+# handoff.mk : top views, shift views and the hand-off set
 # ===========================================================================
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK  = $(HANDOFF)/work
 
-.PHONY: views-top views-top-fault handoff handoff-base handoff-eco handoff-fault
+.PHONY: views-top views-top-fault views-slice-shift views-top-shift handoff handoff-base handoff-eco \
+        handoff-8533 handoff-build-8533 handoff-fault
 
 # ---------------------------------------------------------------------------
 # Top abstract and timing views
@@ -18,7 +19,7 @@ TOP_VIEW_ORDER := $(foreach corner,fast typical slow,$(TOP_BUILD)/bvh_refit_$(co
 MEASURE         = /usr/bin/time -f '%e %M' -o $(1)
 
 $(TOP_BUILD)/views/views.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(SLICE_VIEWS) \
-                                flow/platform.tcl constraints/bvh_refit.func.sdc flow/bvh_refit/views.tcl FORCE
+                                flow/platform.tcl $(SDC_DIR)/bvh_refit.func.sdc flow/bvh_refit/views.tcl FORCE
 	$(content_stamp)
 
 $(TOP_VIEW_FILES) &: $(TOP_BUILD)/views/views.stamp
@@ -44,6 +45,46 @@ views-top-fault: $(TOP_VIEW_FILES)
 	grep -E '^FAIL' $(TOP_VIEW_LOGS)/views_check_fault.log
 
 # ---------------------------------------------------------------------------
+# Timing views of the shift mode
+# ---------------------------------------------------------------------------
+# Written as the func views are, one corner a session, from each level's
+# shift constraints. The top's session reads the slice's shift view of the
+# same corner, and the top's views are checked for corner order.
+SLICE_SHIFT_VIEWS := $(foreach corner,slow typical fast,$(SLICE_BUILD)/refit_slice_shift_$(corner).lib)
+TOP_SHIFT_VIEWS   := $(foreach corner,slow typical fast,$(TOP_BUILD)/bvh_refit_shift_$(corner).lib)
+TOP_SHIFT_ORDER   := $(foreach corner,fast typical slow,$(TOP_BUILD)/bvh_refit_shift_$(corner).lib)
+
+views-slice-shift: $(SLICE_SHIFT_VIEWS)
+
+$(SLICE_BUILD)/views_shift.stamp: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef flow/platform.tcl \
+                                  $(SDC_DIR)/refit_slice.shift.sdc flow/refit_slice/views.tcl FORCE
+	$(content_stamp)
+
+$(SLICE_SHIFT_VIEWS) &: $(SLICE_BUILD)/views_shift.stamp
+	for view in slow typical fast; do \
+	  $(call run_logged,$(SLICE_BUILD)/logs/views_shift_$$view.log,\
+	    VIEW=$$view VIEW_MODE=shift $(LAYOUT) flow/refit_slice/views.tcl); \
+	done
+
+views-top-shift: $(TOP_SHIFT_VIEWS)
+	$(call run_logged,$(TOP_VIEW_LOGS)/views_shift_check.log,\
+	  VIEW=check CHECK_VIEWS="$(TOP_SHIFT_ORDER)" $(LAYOUT) flow/bvh_refit/views.tcl)
+	@grep -E '^(PASS|FAIL|  )' $(TOP_VIEW_LOGS)/views_shift_check.log
+
+$(TOP_BUILD)/views/views_shift.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(SLICE_SHIFT_VIEWS) \
+                                      flow/platform.tcl $(SDC_DIR)/bvh_refit.shift.sdc flow/bvh_refit/views.tcl FORCE
+	$(content_stamp)
+
+$(TOP_SHIFT_VIEWS) &: $(TOP_BUILD)/views/views_shift.stamp
+	for view in slow typical fast; do \
+	  $(call run_logged,$(TOP_VIEW_LOGS)/views_shift_$$view.log,\
+	    VIEW=$$view VIEW_MODE=shift SLICE_VIEWS=$(SLICE_BUILD)/refit_slice \
+	    $(call MEASURE,$(TOP_VIEW_LOGS)/views_shift_$$view.usage) $(LAYOUT) flow/bvh_refit/views.tcl); \
+	  awk -v view=shift_$$view '{ printf "view %-14s %6.0f s %6.1f GB\n", view, $$1, $$2 / 1048576 }' \
+	    $(TOP_VIEW_LOGS)/views_shift_$$view.usage; \
+	done
+
+# ---------------------------------------------------------------------------
 # Revisions
 # ---------------------------------------------------------------------------
 # Each revision names the targets that build it, its build folder of each
@@ -54,19 +95,33 @@ views-top-fault: $(TOP_VIEW_FILES)
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typical fast
 
-HANDOFF_base_needs       ?= views-slice views-top $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
+HANDOFF_base_needs       ?= views-slice views-top views-slice-shift views-top-shift \
+                            $(SLICE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
 HANDOFF_base_refit_slice  = $(SLICE_BUILD)
 HANDOFF_base_bvh_refit    = $(TOP_BUILD)
 HANDOFF_base_constraints  = constraints/$(1).$(2).sdc
 HANDOFF_base_spef         = 6_final.spef
 HANDOFF_base_scripts      =
 
-HANDOFF_eco_needs        ?= eco-views-slice eco-views-top $(BUILD)/refit_slice_eco/6_final.gds $(BUILD)/bvh_refit_eco/6_final.gds
+HANDOFF_eco_needs        ?= eco-views-slice eco-views-top eco-views-slice-shift eco-views-top-shift \
+                            $(BUILD)/refit_slice_eco/6_final.gds $(BUILD)/bvh_refit_eco/6_final.gds
 HANDOFF_eco_refit_slice  ?= $(BUILD)/refit_slice_eco
 HANDOFF_eco_bvh_refit    ?= $(BUILD)/bvh_refit_eco
 HANDOFF_eco_constraints   = constraints/eco/$(1).$(2).sdc
 HANDOFF_eco_spef         ?= 6_final.spef
 HANDOFF_eco_scripts       = flow/$(1)/eco.tcl flow/eco_common.tcl flow/eco_extract.tcl
+
+# The LPDDR5X-8533 grade is built by make with FLOW_GRADE=8533, whose
+# targets follow the grade's build folders and constraints.
+HANDOFF_8533_needs        ?= handoff-build-8533
+HANDOFF_8533_refit_slice  ?= $(BUILD)/refit_slice_8533
+HANDOFF_8533_bvh_refit    ?= $(BUILD)/bvh_refit_8533
+HANDOFF_8533_constraints   = constraints/8533/$(1).$(2).sdc
+HANDOFF_8533_spef         ?= 6_final.spef
+HANDOFF_8533_scripts       =
+
+handoff-build-8533:
+	$(MAKE) FLOW_GRADE=8533 views-slice views-top views-slice-shift views-top-shift gds-slice gds-top
 
 # ---------------------------------------------------------------------------
 # Standalone constraints
@@ -109,6 +164,7 @@ handoff_spef  = $(if $(findstring %,$(HANDOFF_$(1)_spef)),\
 	$(HANDOFF_$(1)_$(2))/$(HANDOFF_$(1)_spef):$(2).spef)
 handoff_views = $(HANDOFF_$(1)_$(2))/6_final.gds:$(2).gds $(HANDOFF_$(1)_$(2))/$(2).lef:$(2).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1)_$(2))/$(2)_$(corner).lib:$(2)_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_$(1)_$(2))/$(2)_shift_$(corner).lib:$(2)_shift_$(corner).lib) \
 	$(HANDOFF_$(1)_$(2))/6_final.v:$(2).v $(call handoff_spef,$(1),$(2)) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(HANDOFF_WORK)/$(1)/$(2)/$(2).$(mode).$(corner).sdc:$(2).$(mode).$(corner).sdc)) \
@@ -129,28 +185,35 @@ gather = rm -rf $(1); mkdir -p $(1); status=0; \
 	done; \
 	exit $$status
 
+# $(call view_name,LEVEL,MODE) is the stem of a level's Liberty views of a
+# mode, in which the func mode is not named
+view_name = $(1)$(if $(filter-out func,$(2)),_$(2))
+
 # $(call handoff_revision,REVISION) checks the corner order of both levels'
-# Liberty views, writes and checks the standalone constraints, and gathers
-# the set into HANDOFF/REVISION/LEVEL. Every step runs, and any failure
-# fails the whole.
+# Liberty views of each mode, writes and checks the standalone constraints,
+# and gathers the set into HANDOFF/REVISION/LEVEL. Every step runs, and any
+# failure fails the whole.
 handoff_revision = mkdir -p $(HANDOFF_WORK)/$(1); status=0; \
-	$(foreach level,refit_slice bvh_refit,\
-	  VIEW=check CHECK_VIEWS="$(foreach corner,fast typical slow,$(HANDOFF_$(1)_$(level))/$(level)_$(corner).lib)" \
-	    $(LAYOUT) flow/bvh_refit/views.tcl > $(HANDOFF_WORK)/$(1)/corner_order_$(level).log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL)' $(HANDOFF_WORK)/$(1)/corner_order_$(level).log \
-	    || { echo "FAIL corner order $(level): no verdict in $(HANDOFF_WORK)/$(1)/corner_order_$(level).log"; status=1; };) \
+	$(foreach level,refit_slice bvh_refit,$(foreach mode,$(HANDOFF_MODES),\
+	  log=$(HANDOFF_WORK)/$(1)/corner_order_$(call view_name,$(level),$(mode)).log; \
+	  VIEW=check CHECK_VIEWS="$(foreach corner,fast typical slow,$(HANDOFF_$(1)_$(level))/$(call view_name,$(level),$(mode))_$(corner).lib)" \
+	    $(LAYOUT) flow/bvh_refit/views.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$log || { echo "FAIL corner order $(level) $(mode): no verdict in $$log"; status=1; };)) \
 	$(call handoff_sdc,$(1),refit_slice) \
 	$(call handoff_sdc,$(1),bvh_refit) \
 	( $(call gather,$(HANDOFF)/$(1)/refit_slice,$(call handoff_views,$(1),refit_slice)) ) || status=1; \
 	( $(call gather,$(HANDOFF)/$(1)/bvh_refit,$(call handoff_views,$(1),bvh_refit)) ) || status=1; \
 	exit $$status
 
-# Both revisions are gathered whatever the other's verdict. The netlist and
-# SPEF of each level are written by the step that writes its GDS.
+# Every revision is gathered whatever the others' verdicts. The netlist and
+# SPEF of each level are written by the step that writes its GDS. The base
+# and the next stepping are made with no grade set, since FLOW_GRADE would
+# move the base's folders and the settings of every session.
 handoff:
 	status=0; \
-	$(MAKE) handoff-base || status=1; \
-	$(MAKE) handoff-eco || status=1; \
+	$(MAKE) FLOW_GRADE= handoff-base || status=1; \
+	$(MAKE) FLOW_GRADE= handoff-eco || status=1; \
+	$(MAKE) FLOW_GRADE= handoff-8533 || status=1; \
 	exit $$status
 
 handoff-base: $(HANDOFF_base_needs)
@@ -158,6 +221,9 @@ handoff-base: $(HANDOFF_base_needs)
 
 handoff-eco: $(HANDOFF_eco_needs)
 	@$(call handoff_revision,eco)
+
+handoff-8533: $(HANDOFF_8533_needs)
+	@$(call handoff_revision,8533)
 
 # ---------------------------------------------------------------------------
 # Planted faults

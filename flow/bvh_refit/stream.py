@@ -40,5 +40,10 @@ missing = sorted(cell.name for cell in used if cell.is_empty() and not cell.name
 if missing:
     raise RuntimeError(f"{len(missing)} cells have no layout: {', '.join(missing[:10])}")
 
-layout.write(output)
+# The time stamps of BGNLIB and BGNSTR are written as fixed values, so that
+# a rebuild gives the same file byte for byte.
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(output)
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"stream: {top.name}, {len(used)} cells, written to {output}")
