@@ -51,4 +51,4 @@ signoff:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-test: lint latency latency-bad-limit flow-ci signoff-function
+test: lint latency latency-bad-limit replay-order replay-order-fault flow-ci signoff-function

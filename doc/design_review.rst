@@ -396,3 +396,51 @@ its three places. No record was popped twice, skipped or written out of
 order, a pop never met an empty head, and a waiting buffer was passed by at
 most five loads. The longest chain through the new logic is 13 gates at
 synthesis, from the registered grant to the record queue's count.
+
+Release 1.0 was reviewed in the same way, and its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5-4
+     - A node of the parent slice completes while its completion queue is
+       full and sets its pending bit. When a completion credit returns, the
+       replay takes the arrival register ahead of a crossbar arrival that is
+       already waiting, and up to three more follow while the slice sends no
+       completion. The completion then reaches the parent's arrival register
+       after up to 14 cycles against the 6 of the target, and the
+       specification's "uncontended" did not exclude this case.
+     - medium
+     - The RTL is unchanged. Uncontended now also requires no pending
+       completion in the parent slice and record-write room there, and the
+       wait that replays add is given as 8 cycles while the slice sends no
+       completion and 2 more for each completion sent (Specification,
+       sections 4.6 and 6).
+     - ``make replay-order`` on the RTL of release 1.0 (commit ba8172e), a slice test in
+       which a replay entered ahead of a waiting crossbar arrival in each of
+       four rounds. It measured waits of 6 cycles behind three replays, 8
+       behind four with no completion sent and with one, and 10 behind five
+       with three sent, each within 8 cycles and 2 for each completion sent.
+       ``make replay-order-fault`` fails the test on a copy of the node
+       update with the priority swapped (no replay ahead in any round) and
+       with the limit held to 7 cycles (8 cycles in round 2).
+   * - R5-5
+     - An arrival with error 1 or 2 writes nothing, yet an operation ready
+       to enter three cycles after it still waits a cycle. The specification
+       said that an operation waits only for a merge stage that will write.
+     - minor
+     - The RTL is unchanged. The specification now gives its condition, a
+       hold behind every operation in the merge stage but a replay, whatever
+       the merge outcome (Specification, section 4.4).
+     - ``make replay-order`` on the RTL of release 1.0 (commit ba8172e), in which an
+       arrival at the head three cycles after an arrival with error 2
+       entered waited 1 cycle, as it did behind an accepted arrival, and no
+       operation entered three cycles behind a held merge stage.
+       ``make replay-order-fault`` fails the test on a copy of the node
+       update without that hold (waited 0 cycles).

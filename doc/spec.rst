@@ -334,11 +334,14 @@ e4                  the four macros take the write of the new entry
 =====  ===========  ==========================================================
 
 An operation enters the arrival register unless the previous cycle loaded
-one or the merge stage will write in the next cycle. Operations are
-therefore at least two cycles apart and a read never meets a write, without
-a fixed parity of read and write cycles. An assertion in the RTL checks that
-no read and write meet. Each union memory holds {max, min} of one axis. The
-meta word is laid out as follows.
+one or the merge stage holds a triangle, a crossbar arrival or a sweep step.
+The hold depends on the kind of operation alone, not on the merge outcome. An
+arrival with error 1 or 2 writes nothing but holds back the next operation in
+the same way, while a replay, which never writes, holds back nothing.
+Operations are therefore at least two cycles apart and a read never meets a
+write, without a fixed parity of read and write cycles. An assertion in the
+RTL checks that no read and write meet. Each union memory holds {max, min} of
+one axis. The meta word is laid out as follows.
 
 =======  =====  ========================
 Bits     Width  Field
@@ -427,6 +430,26 @@ changes in the pass, since a further arrival is error 2. Record writes drain
 only into the write master, which does not wait on the crossbar, and a
 completion does not wait. No slice waits on another in a cycle and the two
 classes cannot deadlock.
+
+A replay goes ahead of a crossbar arrival that is already waiting, and each
+replay holds the arrival register for two cycles. The room in the completion
+queue is its registered fill level, which leaves out the replays still in the
+pipeline. A replay queues its completion four cycles after it enters, so two
+more replays can enter before the queue shows it. While the slice sends no
+completion, at most four replays therefore go ahead of one arrival, three if
+the queue holds an entry when the first of them enters, and the replays that
+find the queue full set their pending bits again. Replays then add at most 8
+cycles to the wait of an arrival. Each completion that the slice sends on
+``upd_out_*`` from the cycle in which the first of those replays is in the
+arrival register lets one more replay go ahead, so n completions sent allow
+8 + 2n cycles. With completion credits returning, the wait can last until no
+pending bit is left, which Protocol Models, section 5.4, bounds by reasoning
+at about 1,024 cycles in a pass. Topology writes and sweep steps add nothing
+to it, because topology writes come only while the unit is idle and a sweep
+runs only before a pass starts. On the RTL of release 1.0 (commit ba8172e)
+the replay order test (``make replay-order``) measured 6 cycles behind three
+replays, 8 behind four with no completion sent, and 10 behind five with three
+sent.
 
 The sweep rewrites every meta word with tag 0 and count 0 and keeps the
 topology. A slice sweeps by itself after reset, with ``stat_ready`` low from
@@ -597,13 +620,17 @@ Cycle  Register                                                 Wire
 The limit is 6 cycles, uncontended, for a parent in any slice including the
 same one. It is measured from ``result_complete_q`` in ``u_node_update`` of
 the child slice to ``arrival_valid_q`` with the parent entry in
-``arrival_node_q`` of the parent slice. Uncontended means no other message for
-the same crossbar output. The completion latency test measured 5 cycles for
-all 36 pairs of child and parent slice (``limit=6``, commit 6eccbb9, and the
-same at commit 8041806). A completion takes 6 cycles when the parent's
-arrival slot is busy, and the sixth cycle covers that. Both 500 um legs take
-one cycle each (section 8.2). A register added to one leg would be needed on
-the other too and give seven cycles, so neither leg may have one.
+``arrival_node_q`` of the parent slice. Uncontended means that no other
+message is for the same crossbar output, that the parent slice holds no
+pending completion, and that the arrival's record write has room there. The
+completion latency test measured 5 cycles for all 36 pairs of child and
+parent slice (``limit=6``, commit 6eccbb9, and the same at commit 8041806). A
+completion takes 6 cycles when the parent's arrival slot is busy, and the
+sixth cycle covers that. A pending completion in the parent slice is replayed
+ahead of the arrival and adds the wait of section 4.6, so that the completion
+takes up to 14 cycles while the parent slice sends no completion. Both 500 um
+legs take one cycle each (section 8.2). A register added to one leg would be
+needed on the other too and give seven cycles, so neither leg may have one.
 
 7 Throughput
 ============

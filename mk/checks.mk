@@ -199,9 +199,9 @@ reset-fourstate-fault:
 # The top's checks run once its final layout exists. Completion latency is
 # the testbench's own check, and latency-bad-limit its failing case.
 OWN_CHECKS = targets-slice $(if $(TOP_EXISTS),targets-top flat-timing scan-shift-top) scan-shift-slice reset-fourstate \
-             latency
+             latency replay-order
 OWN_FAULTS = targets-slice-fault $(if $(TOP_EXISTS),targets-top-fault flat-timing-fault scan-shift-top-fault) \
-             scan-shift-slice-fault reset-fourstate-fault latency-bad-limit
+             scan-shift-slice-fault reset-fourstate-fault latency-bad-limit replay-order-fault
 
 # $(call run_checks,TARGETS) runs each target into its log, then lists the
 # verdicts and times; any failure fails the run
