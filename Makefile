@@ -5,6 +5,14 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 BUILD       := build
 
+# A speed grade (FLOW_GRADE=8533) builds in folders of its own, from its own
+# constraints and settings, and is judged by its own configurations.
+FLOW_GRADE   ?=
+GRADE_SUFFIX := $(if $(FLOW_GRADE),_$(FLOW_GRADE))
+GRADE_TAG    := $(if $(FLOW_GRADE),-$(FLOW_GRADE))
+SDC_DIR      := constraints$(if $(FLOW_GRADE),/$(FLOW_GRADE))
+export FLOW_GRADE
+
 include tools/tools.mk
 include $(wildcard mk/*.mk)
 
@@ -33,20 +41,61 @@ signoff-function:
 	signoff run signoff/bvh_refit.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff-function-top
 
 # ---------------------------------------------------------------------------
-# Whole sign-off of every level in both revisions, the project's own checks,
-# then the hand-off views. The next stepping's ECO runs on the base's routed
-# databases, and each whole sign-off runs alone for its memory.
+# Whole sign-off
 # ---------------------------------------------------------------------------
-.PHONY: signoff
+# RELEASE selects the configurations judged, since all of them take longer
+# than one working day: 1.0 is the base and the next stepping of both
+# levels, 1.1 the LPDDR5X-8533 grade, all is both. Each whole sign-off runs
+# alone for its memory, and every step runs whatever the others give.
+RELEASE ?= all
+
+# extra options of the whole sign-off runs of a level (--record)
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-1.0 signoff-1.1 own-checks-8533 rebuild-1.0
+
 signoff:
+	status=0; \
+	$(if $(filter 1.0 all,$(RELEASE)),$(MAKE) signoff-1.0 || status=1;) \
+	$(if $(filter 1.1 all,$(RELEASE)),$(MAKE) signoff-1.1 || status=1;) \
+	$(if $(filter 1.0 1.1 all,$(RELEASE)),,echo "RELEASE=$(RELEASE) names no release"; status=1;) \
+	exit $$status
+
+# Both levels in both revisions, the project's own checks, then the
+# hand-off views. The next stepping's ECO runs on the base's routed
+# databases.
+signoff-1.0:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) signoff-slice-eco || status=1; \
 	$(MAKE) signoff-top-eco || status=1; \
+	$(MAKE) handoff-base handoff-eco || status=1; \
+	exit $$status
+
+# The grade's levels from synthesis with their sign-off recorded, its own
+# checks, the four 1.0 configurations rebuilt through their ECOs and views
+# and compared with a build of release 1.0 (RELEASE_1_0_BUILD), then the
+# hand-off of every revision.
+RELEASE_1_0_BUILD ?=
+
+signoff-1.1:
+	status=0; \
+	$(MAKE) FLOW_GRADE=8533 SIGNOFF_FLAGS=--record signoff-slice || status=1; \
+	$(MAKE) FLOW_GRADE=8533 SIGNOFF_FLAGS=--record signoff-top || status=1; \
+	$(MAKE) FLOW_GRADE=8533 own-checks-8533 || status=1; \
+	$(MAKE) rebuild-1.0 || status=1; \
+	$(MAKE) compare-release REFERENCE=$(RELEASE_1_0_BUILD) STAMPS_MAY_DIFFER=1 || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+own-checks-8533:
+	$(call run_checks,targets-slice targets-top flat-timing scan-shift-slice scan-shift-top reset-fourstate latency \
+	  replay-order)
+
+rebuild-1.0:
+	$(MAKE) gds-slice views-slice gds-top views-top eco-gds-slice eco-views-slice eco-gds-top eco-views-top
 
 # ---------------------------------------------------------------------------
 # Continuous integration

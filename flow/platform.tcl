@@ -30,6 +30,9 @@ foreach macro $sram_masters {
   lappend lef_files $platform/lef/$macro.lef
 }
 
+# the kit's cell layouts that the GDS merge takes
+set cell_gds_files [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]
+
 # ---------------------------------------------------------------------------
 # Timing views by corner
 # ---------------------------------------------------------------------------
@@ -47,5 +50,22 @@ foreach corner {slow typical fast} code {SS TT FF} {
   }
   foreach macro $sram_masters {
     lappend ${corner}_liberty_files $platform/lib/NLDM/$macro.lib
+  }
+}
+
+# ---------------------------------------------------------------------------
+# SLVT cells of a speed grade
+# ---------------------------------------------------------------------------
+# A grade's layouts may hold SLVT cells, which its settings bar from every
+# repair but the swap of threshold voltages on setup paths.
+if {$grade ne ""} {
+  lappend lef_files      $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  lappend cell_gds_files $platform/gds/asap7sc7p5t_28_SL_220121a.gds
+  foreach corner {slow typical fast} code {SS TT FF} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend ${corner}_liberty_files $platform/lib/NLDM/asap7sc7p5t_[format $group SLVT $code]
+    }
   }
 }

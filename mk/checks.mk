@@ -1,19 +1,19 @@
 # ===========================================================================
 # checks.mk : own checks beside the sign-off command
 # ===========================================================================
-CHECKS_BUILD := $(BUILD)/checks
+CHECKS_BUILD := $(BUILD)/checks$(GRADE_TAG)
 FAULT_BUILD  := $(CHECKS_BUILD)/fault
 
 # the levels' build folders, named here since this file is read first
-CHECK_SLICE := $(BUILD)/refit_slice
-CHECK_TOP   := $(BUILD)/bvh_refit
+CHECK_SLICE := $(BUILD)/refit_slice$(GRADE_SUFFIX)
+CHECK_TOP   := $(BUILD)/bvh_refit$(GRADE_SUFFIX)
 SLICE_FINAL := $(CHECK_SLICE)/6_final
 TOP_FINAL   := $(CHECK_TOP)/6_final
 TOP_EXISTS   = $(wildcard $(TOP_FINAL).odb)
 
 # reports of the levels' whole sign-off runs
-SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff-slice/report.json
-TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff-top/report.json
+SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff-slice$(GRADE_TAG)/report.json
+TOP_SIGNOFF_REPORT   ?= $(BUILD)/signoff-top$(GRADE_TAG)/report.json
 
 .PHONY: own-checks own-checks-fault targets-slice targets-top scan-shift-slice reset-fourstate \
         targets-slice-fault targets-top-fault scan-shift-slice-fault reset-fourstate-fault

@@ -1,15 +1,15 @@
 # ===========================================================================
 # flat_timing.mk : top timed flat across the slice copies
 # ===========================================================================
-FLAT_BUILD         := $(BUILD)/checks/flat_timing
+FLAT_BUILD         := $(BUILD)/checks$(GRADE_TAG)/flat_timing
 FLAT_FAULT         := $(FLAT_BUILD)/fault
 FLAT_MODES         := func shift
 FLAT_CORNERS       := slow typical fast
-FLAT_TOP_NETLIST   ?= $(BUILD)/bvh_refit/6_final.v
-FLAT_TOP_SPEF      ?= $(BUILD)/bvh_refit/6_final.spef
-FLAT_SLICE_NETLIST ?= $(BUILD)/refit_slice/6_final.v
-FLAT_SLICE_SPEF    ?= $(BUILD)/refit_slice/6_final.spef
-FLAT_SLICE_VIEWS   ?= $(BUILD)/refit_slice/refit_slice
+FLAT_TOP_NETLIST   ?= $(BUILD)/bvh_refit$(GRADE_SUFFIX)/6_final.v
+FLAT_TOP_SPEF      ?= $(BUILD)/bvh_refit$(GRADE_SUFFIX)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(BUILD)/refit_slice$(GRADE_SUFFIX)/6_final.v
+FLAT_SLICE_SPEF    ?= $(BUILD)/refit_slice$(GRADE_SUFFIX)/6_final.spef
+FLAT_SLICE_VIEWS   ?= $(BUILD)/refit_slice$(GRADE_SUFFIX)/refit_slice
 
 .PHONY: flat-timing flat-timing-fault
 
@@ -18,7 +18,7 @@ FLAT_SLICE_VIEWS   ?= $(BUILD)/refit_slice/refit_slice
 # replace inputs for a planted fault.
 flat_session = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_VIEWS=$(FLAT_SLICE_VIEWS) \
-	  CHECK_SDC_DIR=constraints CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+	  CHECK_SDC_DIR=$(SDC_DIR) CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
 	  CHECK_REPORTS=$(4)/$(2)_$(3) CHECK_TOP_PINS=$(4)/$(2)_$(3)/pins_top.tsv $(5) \
 	  $(LAYOUT) checks/flat_timing.tcl
 

@@ -1,14 +1,6 @@
 # ===========================================================================
 # flow.mk : synthesis and layout stages of the slice and the top
 # ===========================================================================
-# A speed grade (FLOW_GRADE=8533) builds in folders of its own, from its own
-# constraints and settings, and is judged by its own configurations.
-FLOW_GRADE     ?=
-GRADE_SUFFIX   := $(if $(FLOW_GRADE),_$(FLOW_GRADE))
-GRADE_TAG      := $(if $(FLOW_GRADE),-$(FLOW_GRADE))
-SDC_DIR        := constraints$(if $(FLOW_GRADE),/$(FLOW_GRADE))
-export FLOW_GRADE
-
 SLICE_BUILD := $(BUILD)/refit_slice$(GRADE_SUFFIX)
 TOP_BUILD   := $(BUILD)/bvh_refit$(GRADE_SUFFIX)
 
@@ -192,7 +184,7 @@ timing-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds
 # The clock slew check runs whatever the verdict, and either failing fails.
 signoff-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)
 	status=0; \
-	signoff run signoff/refit_slice$(GRADE_SUFFIX).toml --out $(BUILD)/signoff-slice$(GRADE_TAG) || status=$$?; \
+	signoff run signoff/refit_slice$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice$(GRADE_TAG) || status=$$?; \
 	$(MAKE) clock-slew-slice || status=1; \
 	exit $$status
 

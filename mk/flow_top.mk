@@ -153,7 +153,7 @@ timing-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
 # The clock slew check runs whatever the verdict, and either failing fails.
 signoff-top: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
 	status=0; \
-	signoff run signoff/bvh_refit$(GRADE_SUFFIX).toml -j $(THREADS) --out $(BUILD)/signoff-top$(GRADE_TAG) || status=$$?; \
+	signoff run signoff/bvh_refit$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-top$(GRADE_TAG) || status=$$?; \
 	$(MAKE) clock-slew-top || status=1; \
 	exit $$status
 

@@ -12,9 +12,9 @@
 # chain's clock. lite_clk runs at half the rate of clk, as the unit's
 # clocking has it, so that a flop of the wrong clock on a chain shows as a
 # wrong bit.
-SCAN_TOP_BUILD   ?= $(BUILD)/checks/scan_top
-SCAN_TOP_NETLIST ?= $(BUILD)/bvh_refit/6_final.v
-SCAN_TOP_BLOCK   ?= $(BUILD)/refit_slice/6_final.v
+SCAN_TOP_BUILD   ?= $(BUILD)/checks$(GRADE_TAG)/scan_top
+SCAN_TOP_NETLIST ?= $(BUILD)/bvh_refit$(GRADE_SUFFIX)/6_final.v
+SCAN_TOP_BLOCK   ?= $(BUILD)/refit_slice$(GRADE_SUFFIX)/6_final.v
 
 # the chain plan: 0 to 11 through every slice in order, 12 to 14 dealt
 # evenly among the top's core clock flops, 15 on its lite clock

@@ -137,6 +137,31 @@ set middle_x [expr {($register_east + $core_margin_x + $core_width / 2) / 2}]
 make_group middle [list [expr {$middle_x - $middle_width / 2}] $band_bottom \
                         [expr {$middle_x + $middle_width / 2}] $core_top] $middle
 
+# A speed grade may stand the registers that take or drive a port at that
+# port's edge of the band, each group in a box placed from the middle
+# channel, on which the pins of both edges are centred.
+if {[info exists port_groups]} {
+  set middle_slice   [expr {[llength $slices] / 2}]
+  set channel_middle [expr {$core_margin_x + $middle_slice * $slice_pitch - $channel / 2}]
+  foreach {name patterns edge offset width depth} $port_groups {
+    set members {}
+    foreach inst [$block getInsts] {
+      if {[name_matches [$inst getName] $patterns]} {
+        lappend members $inst
+      }
+    }
+    if {$edge eq "north"} {
+      set y0 [expr {$core_top - $depth}]
+      set y1 $core_top
+    } else {
+      set y0 $band_bottom
+      set y1 [expr {$band_bottom + $depth}]
+    }
+    set x0 [expr {$channel_middle + $offset - $width / 2}]
+    make_group $name [list $x0 $y0 [expr {$x0 + $width}] $y1] $members
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Rows and taps
 # ---------------------------------------------------------------------------

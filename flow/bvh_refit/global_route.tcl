@@ -38,6 +38,7 @@ report_scene_slacks $reports/5_1_before_repair.rpt
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
+swap_threshold_voltages
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells

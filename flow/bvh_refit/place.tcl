@@ -33,7 +33,7 @@ foreach {layer adjustment} $layer_adjustments {
 # ---------------------------------------------------------------------------
 # The netlist stays as synthesis left it here: ports and long wires are
 # buffered below, on the placed cells.
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven {*}$place_options -density $place_density -keep_resize_below_overflow 0
 
 # ---------------------------------------------------------------------------
 # Scan chains

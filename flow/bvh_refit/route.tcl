@@ -57,6 +57,7 @@ set before [net_shapes $block]
 
 global_route -start_incremental
 repair_electrical
+swap_threshold_voltages
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells

@@ -111,3 +111,15 @@ proc balance_lite_clock {refresh} {
     [llength $added] $gap]
   set_dont_touch $added
 }
+
+# A speed grade may let setup repair change cells to the threshold voltages
+# that vt_swap_cells names, which stay barred otherwise, and change nothing
+# else in that pass.
+proc swap_threshold_voltages {} {
+  if {![info exists ::vt_swap_cells]} {
+    return
+  }
+  unset_dont_use $::vt_swap_cells
+  repair_timing -setup -setup_margin $::setup_margin -sequence vt_swap
+  set_dont_use $::vt_swap_cells
+}

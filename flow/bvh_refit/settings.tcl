@@ -76,6 +76,8 @@ set m8_m9_cut_pitch   {0.114 0.114}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density      0.55
+# further options of global placement
+set place_options      {}
 # Long wires run east-west in the band on M4 and M6, so estimates take M4
 # (the slower of the two) across and M5 along.
 set estimate_layers    {M4 M5}

@@ -3,3 +3,27 @@
 # ===========================================================================
 # Sourced at the end of settings.tcl when the grade is built, so a value set
 # here replaces the base revision's.
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+# SLVT cells take part in one pass of setup repair that only swaps threshold
+# voltages, at global route and on the extracted layout.
+set vt_swap_cells {*_ASAP7_75t_SL}
+lappend dont_use_cells {*}$vt_swap_cells
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Port registers stand at their pins: the read data capture under the AXI4
+# pins on the north edge, and the leaf stream's registers and clock gates
+# over the middle channel, up which the south pins' wires run. Name
+# patterns, edge, the box's offset from the channel, its width and its
+# depth (um).
+set port_groups {
+  axi_read  {u_read_master.fill_* u_read_master.rready_q* u_read_master.returned_q*
+             u_read_master.error_valid_q* u_read_master.u_fill_gate.*}
+            north 0.0 240.0 8.0
+  leaf_port {u_leaf_steer.*}
+            south 0.0 64.0 16.0
+}

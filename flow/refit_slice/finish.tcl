@@ -34,7 +34,7 @@ write_verilog $build/6_final.v
 # ---------------------------------------------------------------------------
 # GDS
 # ---------------------------------------------------------------------------
-set cell_layouts [list $platform/gds/asap7sc7p5t_28_R_220121a.gds $platform/gds/asap7sc7p5t_28_L_220121a.gds]
+set cell_layouts $cell_gds_files
 exec klayout -b -r flow/refit_slice/stream.py \
   -rd tech=$platform/KLayout/asap7.lyt \
   -rd design=$build/6_final.def \

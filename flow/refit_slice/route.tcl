@@ -56,6 +56,7 @@ set before [net_shapes $block]
 
 global_route -start_incremental
 repair_electrical
+swap_threshold_voltages
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

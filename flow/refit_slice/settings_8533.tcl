@@ -10,3 +10,9 @@
 # The outline is the base revision's (180.198 x 91.80 um), whatever the
 # grade's synthesis gives.
 set core_width        178.038
+
+# ---------------------------------------------------------------------------
+# Cells
+# ---------------------------------------------------------------------------
+# The slice meets the grade without SLVT cells.
+lappend dont_use_cells *_ASAP7_75t_SL
