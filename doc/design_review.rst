@@ -408,6 +408,44 @@ Release 1.0 was reviewed in the same way, and its findings are listed below.
      - Severity
      - Fix, or reason for none
      - Covered by
+   * - R5-1
+     - An integrator times scan shift at the chip level and finds only
+       ``func`` Liberty views of the top, so the top's shift paths cannot be
+       timed against the chip's scan clock.
+     - medium
+     - Both levels get Liberty views of ``shift`` at every corner in every
+       revision, written from the ``shift`` constraints one corner a
+       session, and the integration notes say which view serves which mode.
+     - ``make handoff`` gathers the ``shift`` views of every revision and
+       checks their corner order (clock-to-output grows from fast to
+       typical to slow). The ``func`` views of both 1.0 revisions came out
+       byte for byte as in release 1.0.
+   * - R5-2
+     - A rebuild of release 1.0 gives a GDS that differs from the released
+       one in the time stamps of its library and cell records, so a
+       byte-for-byte comparison of the hand-off fails without a fault.
+     - minor
+     - The GDS is written with fixed time stamps, and the next stepping's
+       parasitics without a date line. ``make compare-release`` compares a
+       rebuild with an earlier build file by file, and masks the stamps
+       and the date line only against a build made before the fix.
+     - ``make compare-release`` against the build of release 1.0: 70 of 70
+       files of the four 1.0 configurations passed, 4 GDS differing in
+       their stamps alone and 7 SPEF files in their date line alone.
+       ``make compare-release-fault`` fails on a changed byte, a changed
+       stamp where stamps must match, and a file missing in the reference.
+   * - R5-3
+     - The documents gave the AXI4 write data channel's 1.33 cycles a
+       triangle as the unit's bound whatever its internals. That bound
+       follows from this design's record format. The leaf-work stream
+       carries one triangle a beat, so any design behind the interface
+       takes at least 1.0 cycle a triangle, which alone puts the goal of
+       0.7 out of reach.
+     - minor
+     - The specification (section 7), the README, the release notes, the
+       integration notes and the pending rows give both bounds and their
+       causes, with the figures of runs 20 and 21.
+     - Document review, no test.
    * - R5-4
      - A node of the parent slice completes while its completion queue is
        full and sets its pending bit. When a completion credit returns, the

@@ -447,10 +447,11 @@ revisions, and one ``make signoff`` from a clean checkout judged all four
 (run 20) and in the next stepping (run 22). The top passes every check of
 its whole sign-off but the unit's throughput goal, in the base revision (run
 21) and in the next stepping (run 23). The unit misses that goal of about
-0.7 cycles a triangle with 1.433. The AXI4 write data channel carries a
-record write per arrival and bounds the unit at 1.33 (Specification,
-section 7), so the goal cannot be met by this design, and the miss is open
-in both revisions. The measured figures of both levels and revisions are
+0.7 cycles a triangle with 1.433 (runs 20 and 21). The leaf-work stream
+carries one triangle a beat, so any design behind this interface takes at
+least 1.0 cycle a triangle, and that alone puts 0.7 out of reach. This
+design's record format, one AXI4 write beat for each arrival, bounds it at
+1.33 (Specification, section 7). The miss is open in both revisions. The measured figures of both levels and revisions are
 listed in the Specification, section 13.
 
 The following items are open for the hand-off:

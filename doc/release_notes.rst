@@ -28,9 +28,11 @@ Level                   Base                             Next stepping
 
 The top passes every check of the sign-off command but the unit's
 throughput goal, in both revisions. The goal of about 0.7 cycles a triangle
-is measured at 1.433. The AXI4 write data channel carries one record beat
-for each of the 1.33 arrivals of a triangle, so the unit is bound at 1.33
-cycles a triangle whatever its internals (Specification, section 7). Three
+is measured at 1.433 (runs 20 and 21). The leaf-work stream carries one
+triangle a beat, so any design behind this interface takes at least 1.0
+cycle a triangle, and that alone puts 0.7 out of reach. This design's
+record format, one AXI4 write beat for each of the 1.33 arrivals of a
+triangle, bounds it at 1.33 (Specification, section 7). Three
 attempts on the record path are recorded with their figures. The own checks
 of both revisions pass, and so does flat timing of the whole unit.
 
@@ -79,7 +81,8 @@ and in the next stepping the ECO scripts. The Integration Notes, section
 The items that stay open in release 1.0 are the following:
 
 1. The unit's throughput goal of about 0.7 cycles a triangle, measured at
-   1.433 with a bound of 1.33 set by the AXI4 write data channel. It stands
+   1.433 (runs 20 and 21). The leaf-work stream bounds any design behind
+   this interface at 1.0, and this design's record format at 1.33. It stands
    in ``signoff/pending`` for both top configurations, and the top is not
    signed off in either revision.
 2. ``signoff run --release`` passes on both slice configurations and fails

@@ -681,11 +681,14 @@ Gather hits            84% to 86%  85.03%    both workload runs above
 The slice meets its goal, also when it carries the whole stream in the top.
 The unit misses its goal of about 0.7 cycles a triangle by a factor of two,
 and the miss is open. The goal is the six slices taken together, but the
-write data channel carries one 256-bit record beat for each arrival, 1.33 a
-triangle, and the leaf-work stream one beat for each triangle. No record
-format fits two child boxes of 192 bits into one beat, so no change within
-the Interface Specification's records can bring the unit under 1.33, and the
-stream alone holds it at 1.0.
+leaf-work stream carries one triangle a beat, so any design behind this
+interface takes at least 1.0 cycle a triangle, and that alone puts 0.7 out of
+reach. This design's record format adds a second bound: one 256-bit AXI4
+write beat for each arrival, 1.33 a triangle, bounds it at 1.33. That bound
+follows from the record format and not from the interface, and no format
+would take the unit under the stream's 1.0. The clean-checkout runs
+20 and 21 measured 1.433 cycles a triangle on the top's workload run, and
+3.422 on the slice's.
 
 The top bench can count every cycle of the workload window by the state of
 the W channel and of the stream (``make bench-account``, Cycle Account of the
@@ -1117,7 +1120,7 @@ Node completion latency            at most 6 cycles, uncontended   5 cycles, all
 Static IR drop                     3% per rail, 1.0% slice,        sum 1.42% VDD, 1.85% VSS      sum 1.42% VDD, 1.85% VSS
                                    2.0% top
 Cycles a triangle, slice           at most 4.0                     3.422, 3.820 in the top       same RTL
-Cycles a triangle, unit            about 0.7 (bound 1.33)          1.433, not met                same RTL, not met
+Cycles a triangle, unit            about 0.7 (stream bound 1.0)    1.433, not met                same RTL, not met
 Gather hits in the workload        84% to 86%                      85.03%                        same RTL
 Outline, slice                     at most 16,543 um2              16,542.2 um2                  frozen
 Outline, top                       at most 190,760 um2             190,759.2 um2                 frozen
@@ -1131,8 +1134,9 @@ Cells, top                         16,000 planned, with repeaters  26,110 at syn
 
 The RTL was frozen at commit 40d927a. Both levels have since been taken to GDS on it and have
 had a whole sign-off run each. The slice passed (run 7), and the top passed
-every check but the unit's throughput goal, which the architecture bounds
-at 1.33 cycles a triangle (section 7, run 15). A later RTL change needs a reason from a
+every check but the unit's throughput goal, which the leaf-work stream
+bounds at 1.0 cycle a triangle and this design's record format at 1.33
+(section 7, run 15). A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, and is recorded with
 that reason. The changes after the freeze are listed in the following table.
 
@@ -1185,6 +1189,8 @@ Level              Base                                Next stepping
 =================  ==================================  ==================================
 
 The top is not signed off in either revision, because the unit's
-throughput of 1.433 cycles a triangle misses the goal of about 0.7, against
-a bound of 1.33 that the AXI4 write data channel sets (section 7). The
+throughput of 1.433 cycles a triangle misses the goal of about 0.7. The
+leaf-work stream carries one triangle a beat, so no design behind this
+interface reaches under 1.0, and this design's record format, one write
+beat for each arrival, bounds it at 1.33 (section 7). The
 Release 1.0 Notes list what is delivered and what stays open.

@@ -184,7 +184,7 @@ timing-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds
 # The clock slew check runs whatever the verdict, and either failing fails.
 signoff-slice: $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.gds $(SLICE_VIEWS)
 	status=0; \
-	signoff run signoff/refit_slice$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice$(GRADE_TAG) || status=$$?; \
+	signoff run signoff/refit_slice$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice$(GRADE_TAG) || status=$$?; \
 	$(MAKE) clock-slew-slice || status=1; \
 	exit $$status
 

@@ -55,6 +55,62 @@ add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 
+# A grade may keep the via stacks from the band's rails to its M7 straps on
+# every Nth rail of a net alone, the rails kept shifting by one from each
+# strap to the next, so that every rail still meets a strap every N straps.
+# Each stack takes M4 and M6 tracks from the band's long wires where they
+# cross a strap. band_stack_zone gives a step of its own to a span of x
+# from the middle of the core.
+if {[info exists band_stack_step]} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0}]
+  set zone   {0 0 0}
+  if {[info exists band_stack_zone]} {
+    set zone $band_stack_zone
+  }
+  set bottom [expr {round([ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]] * $dbu)}]
+  set stacks {}
+  set columns {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box yMin] < $bottom} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via   [$box getBlockVia]
+          set layer [expr {$via ne "NULL" ? [[$via getBottomLayer] getName] : [[[$box getTechVia] getBottomLayer] getName]}]
+          if {$layer ni {M2 M3 M4 M5 M6}} {
+            continue
+          }
+        } elseif {[[$box getTechLayer] getName] ni {M3 M4 M5 M6} || [$box getDY] > 0.2 * $dbu || [$box getDX] > $dbu} {
+          continue
+        }
+        set column [expr {round(([$box xMin] + [$box xMax]) / 2.0 / (0.1 * $dbu))}]
+        lappend stacks [list $box [$net getName] $column [expr {round(([$box yMin] + [$box yMax]) / 2.0 / (2 * $row_height * $dbu))}]]
+        dict set columns [$net getName] $column 1
+      }
+    }
+  }
+  set orders [dict map {net found} $columns {lsort -integer [dict keys $found]}]
+  set removed 0
+  foreach stack $stacks {
+    lassign $stack box net column rail
+    set offset [expr {$column * 0.1 * $dbu - $middle}]
+    set step   [expr {$offset >= [lindex $zone 0] * $dbu && $offset <= [lindex $zone 1] * $dbu ? [lindex $zone 2] : $band_stack_step}]
+    if {([lsearch -exact -integer [dict get $orders $net] $column] + $rail) % $step != 0} {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+  puts [format "band stacks: %d of %d shapes removed, one rail in %d kept at each strap, %s near the middle" \
+    $removed [llength $stacks] $band_stack_step $zone]
+}
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------

@@ -15,15 +15,34 @@ lappend dont_use_cells {*}$vt_swap_cells
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Port registers stand at their pins: the read data capture under the AXI4
-# pins on the north edge, and the leaf stream's registers and clock gates
+# Port registers stand at their pins: the read data capture and the miss
+# flags that m_axi_arready loads under the AXI4 pins on the north edge, and
+# the leaf stream's registers and clock gates
 # over the middle channel, up which the south pins' wires run. Name
 # patterns, edge, the box's offset from the channel, its width and its
 # depth (um).
 set port_groups {
   axi_read  {u_read_master.fill_* u_read_master.rready_q* u_read_master.returned_q*
-             u_read_master.error_valid_q* u_read_master.u_fill_gate.*}
+             u_read_master.error_valid_q* u_read_master.u_fill_gate.* u_read_master.full_q*
+             u_read_master.ready_q*}
             north 0.0 240.0 8.0
   leaf_port {u_leaf_steer.*}
             south 0.0 64.0 16.0
 }
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# Global routes overflowed where the band's long wires cross the M7 straps
+# at the hub, since each rail's via stack there takes M4 and M6 tracks.
+# Stacks stand on every second rail of a net at each strap, which leaves
+# each rail a strap every 43.2 um, and on every fourth rail over the hub,
+# 120 um either side of the middle, where the band's wires crowd most.
+set band_stack_step 2
+set band_stack_zone {-120.0 120.0 4}
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+# SLVT cells stand on their own implant, which only their own fill continues.
+lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
