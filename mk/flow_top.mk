@@ -90,7 +90,8 @@ $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.guide &: $(TOP_BUILD)/5_1_grt.stam
 	@grep -E 'GRT-9038|GRT-9011' $(TOP_BUILD)/logs/5_1_grt.log || true
 	@cat $(TOP_BUILD)/reports/5_1_slack.rpt
 
-$(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb $(TOP_TIMING) flow/bvh_refit/route.tcl FORCE
+$(TOP_BUILD)/5_2_route.stamp: $(TOP_BUILD)/5_1_grt.odb $(TOP_TIMING) flow/bvh_refit/route.tcl \
+                             $(if $(FLOW_GRADE),flow/eco_common.tcl flow/eco_extract.tcl) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp

@@ -70,6 +70,20 @@ if {[info exists band_stack_step]} {
     set zone $band_stack_zone
   }
   set bottom [expr {round([ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]] * $dbu)}]
+  # columns of the M7 straps, in steps of 0.1 um
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box getDY] > 10 * $dbu} {
+          dict set straps [expr {round(([$box xMin] + [$box xMax]) / 2.0 / (0.1 * $dbu))}] 1
+        }
+      }
+    }
+  }
   set stacks {}
   set columns {}
   foreach net [$block getNets] {
@@ -91,6 +105,9 @@ if {[info exists band_stack_step]} {
           continue
         }
         set column [expr {round(([$box xMin] + [$box xMax]) / 2.0 / (0.1 * $dbu))}]
+        if {![dict exists $straps $column]} {
+          continue
+        }
         lappend stacks [list $box [$net getName] $column [expr {round(([$box yMin] + [$box yMax]) / 2.0 / (2 * $row_height * $dbu))}]]
         dict set columns [$net getName] $column 1
       }

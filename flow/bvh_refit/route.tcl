@@ -35,9 +35,18 @@ detailed_route -output_drc $reports/5_2_route_first_drc.rpt \
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
 # Limits and hold are repaired once more on the extracted layout, and the
-# nets that this touches are routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_route.spef
+# nets that this touches are routed again. A grade may repair on parasitics
+# extracted as sign-off extracts them, which reads a long band wire slower
+# than the router's own extraction.
+if {[info exists repair_extraction] && $repair_extraction eq "signoff"} {
+  source flow/eco_common.tcl
+  write_def $build/5_2_route_first.def
+  extract_as_signoff $build/5_2_route_first.def $build/5_2_route.spef $build/logs/5_2_extract.log \
+    [list [file normalize $::env(SLICE_LEF)]]
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/5_2_route.spef
+}
 read_spef  $build/5_2_route.spef
 read_constraints
 report_scene_slacks $reports/5_2_before_repair.rpt

@@ -36,10 +36,18 @@ set port_groups {
 # Global routes overflowed where the band's long wires cross the M7 straps
 # at the hub, since each rail's via stack there takes M4 and M6 tracks.
 # Stacks stand on every second rail of a net at each strap, which leaves
-# each rail a strap every 43.2 um, and on every fourth rail over the hub,
-# 120 um either side of the middle, where the band's wires crowd most.
+# each rail a strap every 43.2 um. Every fourth rail over the hub cleared
+# nearly all of the overflow but raised the static drop there to 4.8%
+# (run 38).
 set band_stack_step 2
-set band_stack_zone {-120.0 120.0 4}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# The repair on extracted wires works on sign-off's extraction, since the
+# router's own left three repeater inputs over 110 ps at SS that sign-off
+# found (run 38).
+set repair_extraction signoff
 
 # ---------------------------------------------------------------------------
 # Finish
