@@ -9,3 +9,7 @@ source tools/hooks.tcl
 # hold repair rose over 8% of the cell area. The top's layout scripts append
 # these options to their hold repair; without the hooks the list stays empty.
 set ::hold_repair_options {-hold_missed_only}
+
+# Port nets that run where no row is can be held to upper layers by the
+# layout scripts with this command of the router.
+set ::net_layers_command {set_net_routing -layers}
