@@ -82,7 +82,8 @@ $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_cts.def &: $(TOP_BUILD)/4_cts.stamp
 	$(call run_logged,$(TOP_BUILD)/logs/4_cts.log,$(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/cts.tcl)
 	@cat $(TOP_BUILD)/reports/4_cts_slack.rpt
 
-$(TOP_BUILD)/5_1_grt.stamp: $(TOP_BUILD)/4_cts.odb $(TOP_TIMING) flow/bvh_refit/global_route.tcl FORCE
+$(TOP_BUILD)/5_1_grt.stamp: $(TOP_BUILD)/4_cts.odb $(TOP_TIMING) flow/bvh_refit/global_route.tcl \
+                            $(if $(FLOW_GRADE),flow/eco_common.tcl) FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_1_grt.guide &: $(TOP_BUILD)/5_1_grt.stamp

@@ -26,6 +26,14 @@ foreach {layer adjustment} $layer_adjustments {
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
+# A grade may hold the nets of ports in the middle channel to upper layers,
+# since no row stands along them for a buffer.
+if {[info exists channel_port_layers]} {
+  source flow/eco_common.tcl
+  set held [raise_port_nets [ord::get_db_block] [lmap port [get_ports $channel_ports] {get_full_name $port}] \
+    $channel_port_layers]
+  puts "channel ports: [llength $held] nets held to $channel_port_layers"
+}
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------

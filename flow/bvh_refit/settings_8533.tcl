@@ -44,6 +44,13 @@ set band_stack_step 2
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# The leaf stream's and the interrupt's nets run about 94 um up the middle
+# channel, where no row stands for a buffer, and three of them reached
+# 116 ps at SS in sign-off's extraction (run 39). They are held
+# to M5 to M7 from the first global route on.
+set channel_ports       {leaf_* irq_done}
+set channel_port_layers M5-M7
+
 # The repair on extracted wires works on sign-off's extraction, since the
 # router's own left three repeater inputs over 110 ps at SS that sign-off
 # found (run 38).
