@@ -14,7 +14,9 @@ Specification, section 13. The next stepping raises the hold uncertainty
 from 5 to 10 ps and lowers the data transition limit from 160 to 110 ps,
 through one ECO script on each level's routed database (Specification,
 section 12). The next stepping keeps the pins, outlines, clock trees and
-SRAM placement of the base.
+SRAM placement of the base. The LPDDR5X-8533 grade is a third revision,
+built from synthesis for a core clock of 0.9375 ns with the next stepping's
+limits (section 13).
 
 1 Clocks
 ========
@@ -401,10 +403,9 @@ The next stepping's SPEF comes from the same extraction rules but written
 as sign-off extracts, which the ECO repaired on, while the base hands off
 the flow's own extraction.
 
-The top's Liberty view is written for ``func`` alone, so ``shift`` has no
-timing model of its own. Scan shift at the chip level is timed with the
-``shift`` constraints on the delivered netlist and parasitics until one
-is written.
+Release 1.0 delivered Liberty views of ``func`` alone. The views of
+``shift`` (section 10.3) are written since, and the 1.0 views of ``func``
+came out of the same scripts byte for byte.
 
 10.3 Liberty views by mode
 --------------------------
@@ -456,7 +457,10 @@ listed in the Specification, section 13.
 
 The following items are open for the hand-off:
 
-1. The top has no Liberty view of ``shift`` (section 10.2).
+1. The views of ``shift`` barely differ from those of ``func``. The timing
+   model writer leaves the scan muxes' ``scan_en`` case aside, so the scan
+   arcs stand in both, and only the reset arcs and the minimum period of
+   the clocks differ.
 2. One extraction serves all three corners, so the parasitics are not
    corner-specific. The PDK's extraction rules have one corner, and the
    sign-off command's own three corner parasitics of the top were the same
@@ -467,3 +471,53 @@ The following items are open for the hand-off:
 4. The output budgets of the standalone constraints carry a credit for each
    port that reproduces the port's worst slack under the project's
    constraints, so they are derived from the project's own timing.
+
+13 LPDDR5X-8533 grade
+=====================
+
+The grade runs the unit with LPDDR5X-8533 memory. Both levels are built
+anew from synthesis for it, with the RTL, pins, outlines and port budgets of
+the base, and are delivered as a third revision beside the base and the
+next stepping (Specification, section 16).
+
+13.1 Clocks and budgets
+-----------------------
+
+The clocks of the grade are listed in the following table. Hold uncertainty
+is 10 ps and the data transition limit 110 ps, as in the next stepping.
+
+=========  =================  ============  =========  ==========================================
+Mode       Clock              Pin           Period     Relation
+=========  =================  ============  =========  ==========================================
+``func``   ``core_clk``       ``clk``       0.9375 ns  command clock of LPDDR5X-8533, 1,066.7 MHz
+``func``   ``lite_clk``       ``lite_clk``  1.875 ns   ``clk`` divided by two outside the unit
+``shift``  ``scan_clk``       ``clk``       10 ns      scan shift
+``shift``  ``scan_lite_clk``  ``lite_clk``  10 ns      scan shift, no path to ``scan_clk``
+=========  =================  ============  =========  ==========================================
+
+The port budgets of section 8.1 stand in absolute terms, so the chip keeps
+its side of every port path and the unit's side shrinks with the cycle. The
+constraints are ``constraints/8533``, and ``make handoff`` writes the
+standalone constraints of the grade from the grade's own layout and
+parasitics, with the arrivals of that layout in each file's header.
+
+13.2 Views
+----------
+
+``make handoff`` gathers the grade into ``build/handoff/8533/LEVEL`` with the
+views of section 10.1: GDS, LEF abstract, Liberty of ``func`` and ``shift``
+at SS, TT and FF, netlist, SPEF and standalone SDC for each mode and corner.
+The grade's layouts hold SLVT cells, so the GDS merges the PDK's SLVT cell
+layouts as well. ``make handoff-8533`` builds and gathers the grade alone.
+
+13.3 Power, drop and state
+--------------------------
+
+The grade's power on the workload is 42.4 mW a slice (run 28) and 264.8 mW
+for the unit (run 41), and its static drop 0.24% VDD and 0.26% VSS in the
+slice and 1.53% VDD and 1.66% VSS in the top, 1.77% and 1.92% summed
+against the 3% of each rail. The slice is signed off in the grade. The top
+is not: its whole sign-off (run 41) left the throughput goal alone open,
+but the project's clock slew check fails on one clock net at 81.2 ps at SS
+against 80 ps, and the views that ``make handoff`` gathers for it are those of the layout
+that the build holds (Specification, section 16.3).

@@ -1194,3 +1194,141 @@ leaf-work stream carries one triangle a beat, so no design behind this
 interface reaches under 1.0, and this design's record format, one write
 beat for each arrival, bounds it at 1.33 (section 7). The
 Release 1.0 Notes list what is delivered and what stays open.
+
+16 LPDDR5X-8533 grade
+=====================
+
+Paired with LPDDR5X-8533 memory, the unit runs its core clock at that
+grade's command clock, 1,066.7 MHz. The grade is built after the next
+stepping, so it takes the next stepping's hold uncertainty and data
+transition limit. It is a third configuration of each level beside the base
+and the next stepping, built from synthesis with the same RTL as release 1.0,
+and every other figure of this specification stands. Every layout and check
+target of make builds the grade when given ``FLOW_GRADE=8533``, and its
+configurations are ``signoff/refit_slice_8533.toml`` and
+``signoff/bvh_refit_8533.toml``. Its figures are listed in the following table.
+
+====================================  ==============================================
+Item                                  Grade
+====================================  ==============================================
+``core_clk``, ``func``                0.9375 ns (1,066.7 MHz)
+``lite_clk``, ``func``                1.875 ns, ``core_clk`` divided by 2, synchronous
+``scan_clk``, ``scan_lite_clk``       10 ns, as in the base
+Uncertainty, every clock and mode     setup 30 ps, hold 10 ps
+Corners                               setup at SS (0.63 V, 100 C) with 5% OCV, hold
+                                      at SS and FF
+Transition                            110 ps on data, 80 ps on clock at every tree
+                                      pin, corner and mode
+Port budgets                          as section 8.1 in absolute terms
+Kept                                  outlines, pin edges, routing layers (slice M6,
+                                      top M7), SLVT at most 32% of cells, hold
+                                      buffers under 8% of cell area, static drop
+                                      (section 10) at the grade's workload power,
+                                      completion latency, slice and unit throughput
+====================================  ==============================================
+
+16.1 Budgets at 0.9375 ns
+-------------------------
+
+A register-to-register path has 937.5 - 30 = 907.5 ps before on-chip
+variation, which takes 5% of the data path and of the launch clock's late
+arrival. The link hop of section 8.2 keeps its 620 ps estimate, so it leaves
+about 317 ps for the wire estimate to grow, against 380 ps at 1.0 ns.
+
+The port budgets of section 8.1 are external delays and stay as they are.
+The unit's own share of each port path shrinks by the 62.5 ps of the
+shorter cycle, as listed in the following table, before clock skew at the
+port registers.
+
+==================  ==============  ================  ================
+Interface           External delay  Inside, 1.0 ns    Inside, 0.9375 ns
+==================  ==============  ================  ================
+AXI4 master         400 ps          570 ps            507.5 ps
+Leaf-work stream    450 ps          520 ps            457.5 ps
+Done interrupt      450 ps          520 ps            457.5 ps
+AXI4-Lite slave     1.0 ns          970 ps            845 ps
+Scan, in ``shift``  4.0 ns          5.97 ns           5.97 ns
+==================  ==============  ================  ================
+
+The slice's port budgets keep the top's side of each hop at 600 ps, since
+the hub register and up to 500 um of band wire do not get faster with the
+clock. The slice then keeps 937.5 - 600 - 30 = 307.5 ps for its side of the
+hop, against about 130 ps that a port register beside its pin needs. The
+resets are bounded at one core period, 937.5 ps, at the top and at 500 ps
+inside the slice. The clock transition limit stays 80 ps at every tree pin.
+
+16.2 Layout of the grade
+------------------------
+
+The slice is synthesized and laid out anew at the grade's constraints with
+the base floorplan. Synthesis gives 24,020 cells against 23,803, so the
+starting utilization of 53% would widen the outline, and the grade fixes
+the core at the base width instead (180.198 x 91.80 um, 53.1% at the
+start). The slice meets the grade without SLVT cells, which its settings
+bar.
+
+The top keeps the base outline, band and pins, and changes three things in
+its floorplan and grid, each for a class of paths or a congestion that the
+routed base layout and the grade's first runs showed (Runs 24 to 38:
+LPDDR5X-8533 Grade of Both Levels).
+
+1. The read data capture, its clock gate and the miss flags that
+   ``m_axi_arready`` loads are placed by a group in a box of 240 x 8 um under
+   the AXI4 pins. A slice's ``miss_valid`` reaches its flag over a band hop
+   of section 8.2 instead.
+2. The leaf steering's registers and clock gates are placed by a group in a
+   box of 64 x 16 um over the mouth of the middle channel, where the south
+   pins' wires arrive. The channel has no rows, so those wires run unbuffered
+   for about 94 um, and the capture stands at the first row they reach.
+3. The band's M7 straps take via stacks from every second rail of a net,
+   the rails kept shifting from strap to strap, so that each rail meets a
+   strap every 43.2 um. Each stack takes M4 and M6 tracks from the band's
+   long wires, and nearly every overflowing edge of the global route lay
+   beside a strap. Every fourth rail over the hub cleared nearly all of the
+   overflow, but raised the static drop there over the top's 2%.
+
+SLVT cells take part in one pass of setup repair that only swaps threshold
+voltages, at global route and on the extracted layout, and are barred from
+every other repair. The repair on the extracted layout works on parasitics
+extracted as sign-off extracts them, which read a long band wire slower
+than the router's own extraction. Hold is repaired by sizing first and with
+delay cells after, as in the base.
+
+16.3 Results
+------------
+
+The figures of the grade are listed in the following table, from the whole
+sign-off of the slice (run 28) and of the top (run 41), and the project's
+own checks on the same layouts. Paths through the SRAMs are timed on their
+typical-only views, so the slack figures are estimates for those paths.
+
+=================================  ==============================  ==============================
+Target                             Slice                           Top
+=================================  ==============================  ==============================
+Verdict                            SIGNOFF PASS, signed off        SIGNOFF OPEN, the throughput
+                                                                   goal alone; not signed off
+Setup at SS, 0.9375 ns             +29.4 ps                        +59.6 ps
+Hold at FF, 10 ps uncertainty      +9.4 ps                         +10.1 ps
+Nets over 110 ps                   none                            none in sign-off's extraction,
+                                                                   2 in the flow's (113.0 ps)
+Clock transition, SS               58.3 ps                         81.2 ps, over the 80 ps limit
+SLVT share of cells                0%                              8.2%
+Hold cells, share of cell area     4.20%                           3.73%
+Static drop, VDD and VSS           0.24%, 0.26%                    1.53%, 1.66%, summed 1.77%
+                                                                   and 1.92%
+Power on the workload              42.4 mW                         264.8 mW
+Cells at synthesis                 24,015                          26,669 and the six slices
+Outline                            180.198 x 91.80 um              1,134.054 x 168.21 um
+Completion latency                 5 cycles, every pair (latency   same RTL
+                                   test at 0.9375 ns)
+Cycles a triangle                  3.422 (slice bench)             1.433 (top bench), open
+=================================  ==============================  ==============================
+
+The slice is signed off in the grade. The top passed every check of its
+whole sign-off but the throughput goal that stays open in every
+configuration (run 41). The project's clock slew check fails on one clock
+buffer input at 81.2 ps at SS, against the 80 ps limit, so the top is not
+signed off in the grade, and a scripted ECO on the routed database is to
+mend that net. The sign-off before (run 39) had failed the data transition
+of three port buffers at the mouth of the middle channel, whose nets run up
+the channel with no row for a buffer and are now held to M5 to M7.

@@ -14,6 +14,21 @@ bvh_refit,setup_slack_ns,0.02221
 bvh_refit,synth_cells,26110
 bvh_refit,timed_endpoints,51094
 bvh_refit,wire_length_um,1.84051e+06
+bvh_refit_8533,bench_cycles_per_triangle,1.433
+bvh_refit_8533,bench_gather_hit_pct,85.03
+bvh_refit_8533,cell_area_um2,10635.2
+bvh_refit_8533,core_area_um2,83641.6
+bvh_refit_8533,die_area_um2,190759
+bvh_refit_8533,excepted_endpoints,28
+bvh_refit_8533,exceptions,6
+bvh_refit_8533,hold_slack_ns,0.010086
+bvh_refit_8533,max_delays_ns,0.9375
+bvh_refit_8533,period_ns,0.9375
+bvh_refit_8533,power_mw,264.755
+bvh_refit_8533,setup_slack_ns,0.059639
+bvh_refit_8533,synth_cells,26669
+bvh_refit_8533,timed_endpoints,51094
+bvh_refit_8533,wire_length_um,1.83518e+06
 bvh_refit_eco,bench_cycles_per_triangle,1.433
 bvh_refit_eco,bench_gather_hit_pct,85.03
 bvh_refit_eco,cell_area_um2,9291.21
@@ -45,6 +60,21 @@ refit_slice,setup_slack_ns,0.053948
 refit_slice,synth_cells,23803
 refit_slice,timed_endpoints,45640
 refit_slice,wire_length_um,270537
+refit_slice_8533,bench_cycles_per_triangle,3.422
+refit_slice_8533,bench_gather_hit_pct,85.03
+refit_slice_8533,cell_area_um2,6471.57
+refit_slice_8533,core_area_um2,15959.3
+refit_slice_8533,die_area_um2,16542.2
+refit_slice_8533,excepted_endpoints,4
+refit_slice_8533,exceptions,5
+refit_slice_8533,hold_slack_ns,0.009407
+refit_slice_8533,max_delays_ns,0.5
+refit_slice_8533,period_ns,0.9375
+refit_slice_8533,power_mw,42.3803
+refit_slice_8533,setup_slack_ns,0.0294
+refit_slice_8533,synth_cells,24015
+refit_slice_8533,timed_endpoints,45640
+refit_slice_8533,wire_length_um,262684
 refit_slice_eco,bench_cycles_per_triangle,3.422
 refit_slice_eco,bench_gather_hit_pct,85.03
 refit_slice_eco,cell_area_um2,6063.97
