@@ -179,8 +179,10 @@ unit passing in both modes and every corner, setup +7.0 ps at SS flat
 against +44.9 ps in the top view, and hold +6.9 ps at FF; the scan shift of
 all 16 top chains through the routed netlists, two-state and four-state;
 SLVT 8.21% of cells, hold cells 3.73% of cell area, channels of 9.88 um and
-an aspect of 6.74 : 1; and 2 nets over 110 ps at up to 113.0 ps in the
-flow's extraction.
+an aspect of 6.74 : 1; the static drop of slice and top summed to 1.77%
+VDD and 1.92% VSS with run 41's report; and 2 nets over 110 ps at up to
+113.0 ps in the flow's extraction. The four-state reset simulation and the
+completion latency test at 0.9375 ns passed on the RTL.
 
 The whole sign-off of run 41 (``--record``, in a second checkout of the
 same commit with the same build, 83 minutes, 21.5 GB) gave SIGNOFF OPEN
