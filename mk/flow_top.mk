@@ -12,7 +12,7 @@ TOP_LAYOUT    := flow/platform.tcl flow/bvh_refit/settings.tcl $(SDC_DIR)/bvh_re
 TOP_VIEWS      = SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_VIEWS=$(SLICE_BUILD)/refit_slice \
                  LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS)
 
-.PHONY: floorplan-top place-top picture-top cts-top grt-top route-top gds-top picture-routed-top \
+.PHONY: floorplan-top place-top picture-top cts-top grt-top route-top slew-top gds-top picture-routed-top \
         clock-slew-top clock-slew-top-fault timing-top signoff-top
 
 floorplan-top: $(TOP_BUILD)/2_3_pdn.odb
@@ -101,20 +101,39 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 	@grep -E '^Violations left|Number of violations = ' $(TOP_BUILD)/logs/5_2_route.log | tail -1
 
 # ---------------------------------------------------------------------------
+# Slew ECO of a grade
+# ---------------------------------------------------------------------------
+# A grade's routed top gets one more stage: the driver of each net still
+# over a transition limit on the extracted layout goes to its SLVT twin,
+# with no wire moved. The base and the next stepping finish from the route
+# stage, as in release 1.0.
+TOP_ROUTED := $(if $(FLOW_GRADE),5_3_slew,5_2_route)
+
+slew-top: $(TOP_BUILD)/5_3_slew.odb
+
+$(TOP_BUILD)/5_3_slew.stamp: $(TOP_BUILD)/5_2_route.odb $(TOP_TIMING) flow/bvh_refit/slew_mend.tcl FORCE
+	$(content_stamp)
+
+$(TOP_BUILD)/5_3_slew.odb: $(TOP_BUILD)/5_3_slew.stamp
+	$(call run_logged,$(TOP_BUILD)/logs/5_3_slew.log,$(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/slew_mend.tcl)
+	@grep -E '^slew mend' $(TOP_BUILD)/logs/5_3_slew.log
+	@cat $(TOP_BUILD)/reports/5_3_slew.rpt
+
+# ---------------------------------------------------------------------------
 # Fill, final database and GDS
 # ---------------------------------------------------------------------------
 # The GDS holds the top's own cells and wires, the six slices' GDS and the
 # kit's cells.
 gds-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_2_route.odb $(TOP_TIMING) $(SLICE_BUILD)/6_final.gds \
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/$(TOP_ROUTED).odb $(TOP_TIMING) $(SLICE_BUILD)/6_final.gds \
                             flow/bvh_refit/finish.tcl flow/bvh_refit/stream.py FORCE
 	$(content_stamp)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.spef &: \
     $(TOP_BUILD)/6_final.stamp
 	$(call run_logged,$(TOP_BUILD)/logs/6_final.log,\
-	  SLICE_GDS=$(SLICE_BUILD)/6_final.gds $(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/finish.tcl)
+	  SLICE_GDS=$(SLICE_BUILD)/6_final.gds ROUTED_STAGE=$(TOP_ROUTED) $(TOP_VIEWS) $(LAYOUT) flow/bvh_refit/finish.tcl)
 	@cat $(TOP_BUILD)/reports/6_final_slack.rpt $(TOP_BUILD)/reports/6_final_summary.rpt
 
 # ---------------------------------------------------------------------------

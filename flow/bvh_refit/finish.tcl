@@ -7,7 +7,11 @@ set build   build/bvh_refit$grade_suffix
 set reports $build/reports
 file mkdir $reports
 
+# The routed database: the route stage's, or a grade's slew ECO after it
 set database $build/5_2_route.odb
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set database $build/$::env(ROUTED_STAGE).odb
+}
 set corners  {slow fast}
 
 # port budgets and clocks follow the built tree
