@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================
-Runs 24 to 41: LPDDR5X-8533 Grade of Both Levels
+Runs 24 to 42: LPDDR5X-8533 Grade of Both Levels
 =====================================================
 
 The LPDDR5X-8533 grade runs the core clock at 0.9375 ns with the next
@@ -200,12 +200,55 @@ runs after it failed at SS:
 
 so the grade's top is not signed off.
 
+Slew ECO
+--------
+
+Run 42 adds a stage after routing to the grade's top (``make slew-top``,
+``flow/bvh_refit/slew_mend.tcl``, commit 8f4719b). It extracts the routed
+database of run 41 as the final stage does, reads the final constraints,
+and changes the driver of each net with a pin over its transition limit in
+any scene to its SLVT twin, which has the same outline and pins, so that no
+wire moves and nothing is routed again. The clock net that failed is the
+root net of the gated tree under the hub's completion head gate of link 4:
+a BUFx12f, the largest buffer of the tree's list, drives four tree buffers
+over 209 um of M6 and M7 with the clock rule, and the far end was
+wire-bound. A BUFx16f or BUFx24 is wider, so it would have moved its
+neighbours and needed routing again, and splitting the net would have added
+a buffer's delay to half of the gated tree. The stage's report:
+
+.. code-block:: text
+
+   pins over the limit before: 3
+     load_slew377837/A 113.0 ps
+     clkbuf_2_0__f__12965_/A 81.2 ps
+     load_slew379138/A 110.9 ps
+   drivers changed: 3
+     band_repeater360760 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+     clkbuf_0__12965_ BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_SL
+     band_repeater367500 BUFx6f_ASAP7_75t_L -> BUFx6f_ASAP7_75t_SL
+   pins over the limit after: 0
+
+The two band wires read 109.3 and 107.1 ps after it, in the flow's
+extraction. The flow's worst slacks were the same before and after the
+change in every scene (setup +44.9 ps at SS, hold +6.9 ps at FF before
+fill). After the final stage the flow read setup +49.0 ps and hold +6.9 ps,
+no router marker, SLVT 8.22% of cells and no net over 110 ps, and the
+project's clock slew check passed in both modes at every corner:
+
+.. code-block:: text
+
+   PASS clock slew func slow: 13327 pins, worst 76.4 ps at clkbuf_2_0__f__12965_/A, limit 80 ps
+   PASS clock slew func typical: 13327 pins, worst 69.4 ps at clkbuf_2_0__f__12965_/A, limit 80 ps
+   PASS clock slew func fast: 13327 pins, worst 67.4 ps at clkbuf_2_0__f__12965_/A, limit 80 ps
+
+The sign-off command's slack and electrical checks on that layout
+(``make timing-top FLOW_GRADE=8533``, 24 minutes, 7.6 GB) passed: setup
++59.7 ps at SS, hold +10.1 ps at FF, 13 of 13 electrical items.
+
 Open
 ----
 
-The grade's top is not signed off. The clock net over 80 ps, and the two
-band wires that the flow's extraction reads over 110 ps, are to be mended by
-a scripted ECO on the routed database of run 41, as the next stepping mends
-its own (extraction as sign-off extracts, resizing of the drivers, routing
-of the touched nets only), and the top then signed off again. Detailed routing of the top never started with no
-overflow: 14 tracks was the least (run 37), at a static drop that failed.
+The grade's top started detailed routing with 65 tracks of overflow, not
+with none: 14 tracks was the least (run 37), at a static drop that failed.
+The whole sign-off of the layout of run 42 is part of the clean-checkout
+run of release 1.1.

@@ -65,4 +65,5 @@ Run  Level             Commit    Stage           WNS ps  TNS ps  Hold   Overflow
 39   bvh_refit_8533    7fbca99   sign-off        +33.7   0       +10.1  163       0       58.3    ``grade_8533_run24.rst`` (FAIL: 3 port slews)
 40   bvh_refit_8533    7fbca99*  GDS             +48.6   0       +8.8   730       0       58.5    ``grade_8533_run24.rst`` (full stacks, not signed off)
 41   bvh_refit_8533    57ce017   sign-off        +59.6   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (OPEN; clock slew 81.2 ps)
+42   bvh_refit_8533    8f4719b   slew ECO        +59.7   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (slack, electrical; clock 76.4 ps)
 ===  ================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================
