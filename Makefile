@@ -94,8 +94,12 @@ own-checks-8533:
 	$(call run_checks,targets-slice targets-top flat-timing scan-shift-slice scan-shift-top reset-fourstate latency \
 	  replay-order)
 
+# The slice goes first in a make of its own: the top's stage stamps name the
+# slice's timing view only if it exists when make starts, so a top built in
+# the same make would be stamped without it and built again by the next.
 rebuild-1.0:
-	$(MAKE) gds-slice views-slice gds-top views-top eco-gds-slice eco-views-slice eco-gds-top eco-views-top
+	$(MAKE) gds-slice views-slice
+	$(MAKE) gds-top views-top eco-gds-slice eco-views-slice eco-gds-top eco-views-top
 
 # ---------------------------------------------------------------------------
 # Continuous integration
