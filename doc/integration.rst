@@ -455,6 +455,13 @@ design's record format, one AXI4 write beat for each arrival, bounds it at
 1.33 (Specification, section 7). The miss is open in both revisions. The measured figures of both levels and revisions are
 listed in the Specification, section 13.
 
+Release 1.1 is commit c461ffc. It adds the LPDDR5X-8533 grade as a third
+revision (section 13), and one ``make signoff RELEASE=1.1`` from a clean
+checkout judged it and rebuilt the four configurations of release 1.0 with
+the same files as release 1.0. The grade's slice passes its whole sign-off
+(run 43), and the grade's top every check of its whole sign-off but the
+same throughput goal (run 44).
+
 The following items are open for the hand-off:
 
 1. The views of ``shift`` barely differ from those of ``func``. The timing
@@ -513,11 +520,13 @@ layouts as well. ``make handoff-8533`` builds and gathers the grade alone.
 13.3 Power, drop and state
 --------------------------
 
-The grade's power on the workload is 42.4 mW a slice (run 28) and 264.8 mW
-for the unit (run 41), and its static drop 0.24% VDD and 0.26% VSS in the
+The grade's power on the workload is 42.4 mW a slice (run 43) and 264.8 mW
+for the unit (run 44), and its static drop 0.24% VDD and 0.26% VSS in the
 slice and 1.53% VDD and 1.66% VSS in the top, 1.77% and 1.92% summed
 against the 3% of each rail. The slice is signed off in the grade. The top
-is not: its whole sign-off (run 41) left the throughput goal alone open,
-but the project's clock slew check fails on one clock net at 81.2 ps at SS
-against 80 ps, and the views that ``make handoff`` gathers for it are those of the layout
-that the build holds (Specification, section 16.3).
+passes every check of its whole sign-off but the throughput goal (run 44),
+and the project's own checks, clock transition and flat timing among them,
+pass on its layout. Three drivers of that layout are SLVT cells put in by
+the stage after routing that mends the last transition misses, one of them
+the root buffer of a gated clock tree at the hub, so the top's clock
+latency in the views already holds them (Specification, section 16.3).

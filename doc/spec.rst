@@ -1269,7 +1269,7 @@ bar.
 
 The top keeps the base outline, band and pins, and changes three things in
 its floorplan and grid, each for a class of paths or a congestion that the
-routed base layout and the grade's first runs showed (Runs 24 to 38:
+routed base layout and the grade's first runs showed (Runs 24 to 42:
 LPDDR5X-8533 Grade of Both Levels).
 
 1. The read data capture, its clock gate and the miss flags that
@@ -1298,20 +1298,20 @@ delay cells after, as in the base.
 ------------
 
 The figures of the grade are listed in the following table, from the whole
-sign-off of the slice (run 28) and of the top (run 41), and the project's
-own checks on the same layouts. Paths through the SRAMs are timed on their
-typical-only views, so the slack figures are estimates for those paths.
+sign-off of the slice (run 43) and of the top (run 44) in the clean-checkout
+run of release 1.1, and the project's own checks in the same run. Paths
+through the SRAMs are timed on their typical-only views, so the slack
+figures are estimates for those paths.
 
 =================================  ==============================  ==============================
 Target                             Slice                           Top
 =================================  ==============================  ==============================
 Verdict                            SIGNOFF PASS, signed off        SIGNOFF OPEN, the throughput
                                                                    goal alone; not signed off
-Setup at SS, 0.9375 ns             +29.4 ps                        +59.6 ps
+Setup at SS, 0.9375 ns             +29.4 ps                        +59.7 ps
 Hold at FF, 10 ps uncertainty      +9.4 ps                         +10.1 ps
-Nets over 110 ps                   none                            none in sign-off's extraction,
-                                                                   2 in the flow's (113.0 ps)
-Clock transition, SS               58.3 ps                         81.2 ps, over the 80 ps limit
+Nets over 110 ps                   none                            none
+Clock transition, SS               58.3 ps                         76.4 ps
 SLVT share of cells                0%                              8.2%
 Hold cells, share of cell area     4.20%                           3.73%
 Static drop, VDD and VSS           0.24%, 0.26%                    1.53%, 1.66%, summed 1.77%
@@ -1324,11 +1324,46 @@ Completion latency                 5 cycles, every pair (latency   same RTL
 Cycles a triangle                  3.422 (slice bench)             1.433 (top bench), open
 =================================  ==============================  ==============================
 
-The slice is signed off in the grade. The top passed every check of its
+The slice is signed off in the grade. The top passes every check of its
 whole sign-off but the throughput goal that stays open in every
-configuration (run 41). The project's clock slew check fails on one clock
-buffer input at 81.2 ps at SS, against the 80 ps limit, so the top is not
-signed off in the grade, and a scripted ECO on the routed database is to
-mend that net. The sign-off before (run 39) had failed the data transition
-of three port buffers at the mouth of the middle channel, whose nets run up
-the channel with no row for a buffer and are now held to M5 to M7.
+configuration (run 44), and the project's own checks of the grade pass,
+among them the clock transition at every tree pin and flat timing of the
+whole unit at 0.9375 ns (setup +6.4 ps at SS, hold +6.9 ps at FF). The
+top's clock transition passes after a stage that follows routing: the
+driver of each net still over a transition limit on the extracted layout
+is changed to its SLVT twin, of the same outline and pins, so that no wire
+moves. On the grade's layout it changed three drivers: the root buffer of
+a gated clock tree at the hub, whose far pin read 81.2 ps at SS, and two
+band repeaters whose loads read 113.0 and 110.9 ps in the flow's
+extraction (run 42).
+
+The grade's top starts detailed routing with 65 tracks of global-route
+overflow, which detailed routing clears with no marker. The grade asks
+for none, and the miss stands in ``signoff/pending``: nearly every
+overflowing edge lies beside one of the band's M7 straps over the hub, and
+the least overflow reached, 14 tracks with the via stacks on every fourth
+rail there, failed the top's 2% of static drop (runs 37 and 38).
+
+17 Release 1.1
+==============
+
+Release 1.1 is commit c461ffc. One ``make signoff RELEASE=1.1`` from a
+clean checkout of that commit built both levels of the grade from synthesis
+to GDS with the same files as the working build of runs 28 and 42, judged
+them (runs 43 and 44) with the project's own checks and flat timing,
+rebuilt the four configurations of release 1.0 with the same files as the
+build of ba8172e, and gathered the hand-off of every revision. The verdicts
+of the six configurations are listed in the following table.
+
+=================  ========================  ========================  ========================
+Level              Base                      Next stepping             LPDDR5X-8533 grade
+=================  ========================  ========================  ========================
+``refit_slice``    SIGNOFF PASS (run 20),    SIGNOFF PASS (run 22),    SIGNOFF PASS (run 43),
+                   signed off                signed off                signed off
+``bvh_refit``      SIGNOFF OPEN (run 21)     SIGNOFF OPEN (run 23)     SIGNOFF OPEN (run 44)
+=================  ========================  ========================  ========================
+
+The top is not signed off in any configuration, because the unit's
+throughput of 1.433 cycles a triangle misses the goal of about 0.7
+(section 7). The Release 1.1 Notes list what is delivered and what stays
+open.

@@ -250,5 +250,6 @@ Open
 
 The grade's top started detailed routing with 65 tracks of overflow, not
 with none: 14 tracks was the least (run 37), at a static drop that failed.
-The whole sign-off of the layout of run 42 is part of the clean-checkout
-run of release 1.1.
+The clean-checkout run of release 1.1 rebuilt the layout of run 42 byte for
+byte and signed it off in run 44 (Runs 43 and 44: Clean-Checkout Sign-off of
+Release 1.1).

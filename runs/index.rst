@@ -66,4 +66,6 @@ Run  Level             Commit    Stage           WNS ps  TNS ps  Hold   Overflow
 40   bvh_refit_8533    7fbca99*  GDS             +48.6   0       +8.8   730       0       58.5    ``grade_8533_run24.rst`` (full stacks, not signed off)
 41   bvh_refit_8533    57ce017   sign-off        +59.6   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (OPEN; clock slew 81.2 ps)
 42   bvh_refit_8533    8f4719b   slew ECO        +59.7   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (slack, electrical; clock 76.4 ps)
+43   refit_slice_8533  c461ffc   sign-off        +29.4   0       +9.4   0         0       65.1    ``release_signoff_run43.rst`` (clean checkout, PASS)
+44   bvh_refit_8533    c461ffc   sign-off        +59.7   0       +10.1  65        0       58.3    ``release_signoff_run43.rst`` (clean checkout, OPEN)
 ===  ================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================

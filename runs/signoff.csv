@@ -25,7 +25,7 @@ bvh_refit_8533,hold_slack_ns,0.010086
 bvh_refit_8533,max_delays_ns,0.9375
 bvh_refit_8533,period_ns,0.9375
 bvh_refit_8533,power_mw,264.755
-bvh_refit_8533,setup_slack_ns,0.059639
+bvh_refit_8533,setup_slack_ns,0.059651
 bvh_refit_8533,synth_cells,26669
 bvh_refit_8533,timed_endpoints,51094
 bvh_refit_8533,wire_length_um,1.83518e+06
