@@ -68,10 +68,10 @@ if {$top eq "bvh_refit"} {
   read_rtl -top $top $sources
   set_reset_inputs {rst_n}
 }
-# a speed grade has constraints of its own
+# a speed grade has constraints of its own, which its revisions keep
 set sdc_dir constraints
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-  set sdc_dir constraints/$::env(FLOW_GRADE)
+  set sdc_dir constraints/[regsub {b$} $::env(FLOW_GRADE) {}]
 }
 read_sdc -read_dir /opt/signoff $sdc_dir/$top.func.sdc
 
