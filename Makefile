@@ -6,11 +6,14 @@ SHELL       := /bin/bash
 BUILD       := build
 
 # A speed grade (FLOW_GRADE=8533) builds in folders of its own, from its own
-# constraints and settings, and is judged by its own configurations.
+# constraints and settings, and is judged by its own configurations. A
+# revision of the grade (8533b) adds settings of its own to the grade's and
+# keeps the grade's constraints.
 FLOW_GRADE   ?=
 GRADE_SUFFIX := $(if $(FLOW_GRADE),_$(FLOW_GRADE))
 GRADE_TAG    := $(if $(FLOW_GRADE),-$(FLOW_GRADE))
-SDC_DIR      := constraints$(if $(FLOW_GRADE),/$(FLOW_GRADE))
+GRADE_BASE   := $(patsubst %b,%,$(FLOW_GRADE))
+SDC_DIR      := constraints$(if $(FLOW_GRADE),/$(GRADE_BASE))
 export FLOW_GRADE
 
 include tools/tools.mk

@@ -7,11 +7,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # Configuration
 # ---------------------------------------------------------------------------
 # FLOW_GRADE names a speed grade (8533), which has a build folder, constraints
-# and settings of its own. Without it the base revision is built.
+# and settings of its own, or a revision of one (8533b), which keeps the
+# grade's constraints. Without it the base revision is built.
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
   set grade        $::env(FLOW_GRADE)
   set grade_suffix _$grade
-  set sdc_dir      constraints/$grade
+  set sdc_dir      constraints/[regsub {b$} $grade {}]
 } else {
   set grade        ""
   set grade_suffix ""

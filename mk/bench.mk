@@ -22,7 +22,7 @@ TOP_RUNS := test=workload test=passes test=writes test=registers test=resets tes
             test=errors test=tag_wrap test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4
 SLICE_RUNS := test=workload test=forwarding test=pending test=errors test=sweep \
               test=random,seed=1 test=random,seed=2 test=random,seed=3 test=random,seed=4
-PERIOD_NS := $(if $(filter 8533,$(FLOW_GRADE)),0.9375,1.0)
+PERIOD_NS := $(if $(filter 8533,$(GRADE_BASE)),0.9375,1.0)
 
 VERILATE := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 

@@ -9,7 +9,7 @@ FLOW_RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
 FLOW_RTL_TOP   := $(sort $(wildcard rtl/top/*.sv))
 
 SLICE_LAYOUT := flow/platform.tcl flow/refit_slice/settings.tcl $(SDC_DIR)/refit_slice.func.sdc \
-                $(if $(FLOW_GRADE),flow/refit_slice/settings_$(FLOW_GRADE).tcl)
+                $(if $(FLOW_GRADE),$(sort flow/refit_slice/settings_$(GRADE_BASE).tcl flow/refit_slice/settings_$(FLOW_GRADE).tcl))
 
 .PHONY: synth-slice synth-top floorplan-slice gpl-slice place-slice abstract-slice equivalence-slice \
         early-slice early-top check-slice check-slice-fault flow-ci FORCE \

@@ -7,7 +7,7 @@
 TOP_SLICE_LEF ?= $(SLICE_BUILD)/refit_slice.lef
 TOP_SLICE_LIB ?= $(wildcard $(SLICE_BUILD)/refit_slice_slow.lib)
 TOP_LAYOUT    := flow/platform.tcl flow/bvh_refit/settings.tcl $(SDC_DIR)/bvh_refit.func.sdc \
-                 $(if $(FLOW_GRADE),flow/bvh_refit/settings_$(FLOW_GRADE).tcl) \
+                 $(if $(FLOW_GRADE),$(sort flow/bvh_refit/settings_$(GRADE_BASE).tcl flow/bvh_refit/settings_$(FLOW_GRADE).tcl)) \
                  $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 TOP_VIEWS      = SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) SLICE_VIEWS=$(SLICE_BUILD)/refit_slice \
                  LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS)
@@ -103,11 +103,12 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.stamp
 # ---------------------------------------------------------------------------
 # Slew ECO of a grade
 # ---------------------------------------------------------------------------
-# A grade's routed top gets one more stage: the driver of each net still
+# The grade's routed top gets one more stage: the driver of each net still
 # over a transition limit on the extracted layout goes to its SLVT twin,
 # with no wire moved. The base and the next stepping finish from the route
-# stage, as in release 1.0.
-TOP_ROUTED := $(if $(FLOW_GRADE),5_3_slew,5_2_route)
+# stage, as in release 1.0, and so does revision B of the grade, whose
+# clock tree meets its limit as built.
+TOP_ROUTED := $(if $(filter 8533,$(FLOW_GRADE)),5_3_slew,5_2_route)
 
 slew-top: $(TOP_BUILD)/5_3_slew.odb
 
