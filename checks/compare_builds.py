@@ -11,6 +11,7 @@ import struct
 import sys
 
 CONFIGURATIONS = ("refit_slice", "bvh_refit", "refit_slice_eco", "bvh_refit_eco")
+GRADE_CONFIGURATIONS = ("refit_slice_8533", "bvh_refit_8533")
 PATTERNS       = ("1_synth.v", "6_final.v", "*.def", "*.odb", "*.lef", "*.lib", "*.spef", "*.gds")
 TEXT_PATTERNS  = ("*.v", "*.def", "*.lef", "*.lib", "*.spef")
 
@@ -198,8 +199,9 @@ def main():
     parser = argparse.ArgumentParser(description="Compares the files of each build configuration with a reference build.")
     parser.add_argument("--build", default="build", help="build folder of this commit")
     parser.add_argument("--reference", required=True, help="build folder of an earlier commit")
-    parser.add_argument("--configuration", action="append", choices=CONFIGURATIONS,
-                        help="configurations to compare, all four where none is given")
+    parser.add_argument("--configuration", action="append", choices=CONFIGURATIONS + GRADE_CONFIGURATIONS,
+                        help="configurations to compare, the four of the base and the next stepping where none "
+                             "is given")
     parser.add_argument("--stamps-may-differ", action="store_true",
                         help="pass a GDS whose records differ in the time stamps of BGNLIB and BGNSTR alone, "
                              "and a SPEF file that differs in its *DATE line alone")

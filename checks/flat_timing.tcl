@@ -11,6 +11,9 @@ set mode    $::env(CHECK_MODE)
 set corner  $::env(CHECK_CORNER)
 set reports $::env(CHECK_REPORTS)
 set sdc     $::env(CHECK_SDC_DIR)/bvh_refit.$mode.sdc
+if {$view eq "flat" && [info exists ::env(CHECK_TOP_SDC)]} {
+  set sdc $::env(CHECK_TOP_SDC)
+}
 set label   "$view $mode $corner"
 set row     [format "%-4s %-5s %-7s" $view $mode $corner]
 set slice_names {}
@@ -122,6 +125,9 @@ if {[catch {read_sdc $sdc} message]} {
   stop "$sdc not read: $message"
 }
 set_propagated_clock [all_clocks]
+if {$view eq "top" && [info exists ::env(CHECK_TOP_SDC)]} {
+  write_sdc $::env(CHECK_TOP_SDC)
+}
 
 # ---------------------------------------------------------------------------
 # Annotation

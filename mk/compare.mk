@@ -11,10 +11,14 @@ COMPARE_FAULT := $(BUILD)/compare_fault
 # REFERENCE is the build folder of an earlier commit. A GDS written before its
 # time stamps were fixed differs in those alone, which STAMPS_MAY_DIFFER=1
 # lets pass.
+# COMPARED names the configurations, the base's and the next stepping's
+# where it is empty.
+COMPARED ?=
+
 compare-release:
 	@test -n "$(REFERENCE)" || { echo "FAIL compare-release: give REFERENCE=FOLDER"; exit 1; }
 	python3 checks/compare_builds.py --build $(BUILD) --reference $(REFERENCE) \
-	  $(if $(STAMPS_MAY_DIFFER),--stamps-may-differ)
+	  $(if $(STAMPS_MAY_DIFFER),--stamps-may-differ) $(foreach name,$(COMPARED),--configuration $(name))
 
 # ---------------------------------------------------------------------------
 # Planted faults

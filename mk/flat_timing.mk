@@ -15,11 +15,15 @@ FLAT_SLICE_VIEWS   ?= $(BUILD)/refit_slice$(GRADE_SUFFIX)/refit_slice
 
 # $(call flat_session,VIEW,MODE,CORNER,FOLDER,SETTINGS) times one mode and
 # corner in one view, with its reports in FOLDER/MODE_CORNER. SETTINGS
-# replace inputs for a planted fault.
+# replace inputs for a planted fault. The flat view reads the constraints
+# as the top view resolved them, since a port budget counts from the
+# register nearest the mean clock arrival of the registers in the session,
+# and the slices' earlier registers would move that reference off the top's.
 flat_session = TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) SLICE_VIEWS=$(FLAT_SLICE_VIEWS) \
 	  CHECK_SDC_DIR=$(SDC_DIR) CHECK_VIEW=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
-	  CHECK_REPORTS=$(4)/$(2)_$(3) CHECK_TOP_PINS=$(4)/$(2)_$(3)/pins_top.tsv $(5) \
+	  CHECK_REPORTS=$(4)/$(2)_$(3) CHECK_TOP_PINS=$(4)/$(2)_$(3)/pins_top.tsv \
+	  CHECK_TOP_SDC=$(4)/$(2)_$(3)/constraints_top.sdc $(5) \
 	  $(LAYOUT) checks/flat_timing.tcl
 
 # ---------------------------------------------------------------------------
@@ -44,9 +48,9 @@ flat-timing:
 # ---------------------------------------------------------------------------
 # Planted faults
 # ---------------------------------------------------------------------------
-# Each must fail for its own reason: the top's parasitics missing, the
-# slice's parasitics cut after their first 10,000 nets, and a functional
-# clock of 600 ps in place of 1000 ps.
+# Each must fail for its own reason: the top's parasitics missing, the top
+# view's constraints missing, the slice's parasitics cut after their first
+# 10,000 nets, and a functional clock of 600 ps in place of 1000 ps.
 flat-timing-fault:
 	@mkdir -p $(FLAT_FAULT)/logs $(FLAT_FAULT)/constraints
 	@awk '/^\*D_NET/ { nets++ } nets > 10000 { exit } { print }' $(FLAT_SLICE_SPEF) > $(FLAT_FAULT)/cut.spef
@@ -55,6 +59,9 @@ flat-timing-fault:
 	@[ $$(diff constraints/bvh_refit.func.sdc $(FLAT_FAULT)/constraints/bvh_refit.func.sdc | grep -c '^<') -eq 1 ] \
 	  || { echo "short clock not planted"; exit 1; }
 	@status=0; \
+	$(call fault_step,$(FLAT_FAULT)/logs/no_top_view.log,^FAIL .*constraints_top.sdc cannot be read,1,\
+	  $(call flat_session,flat,func,slow,$(FLAT_FAULT)/no_top_view)) \
+	$(call flat_session,top,func,slow,$(FLAT_FAULT)) > $(FLAT_FAULT)/logs/missing_top.log 2>&1 || status=1; \
 	$(call fault_step,$(FLAT_FAULT)/logs/missing.log,^FAIL .*cannot be read,1,\
 	  $(call flat_session,flat,func,slow,$(FLAT_FAULT),TOP_SPEF=$(FLAT_FAULT)/missing.spef)) \
 	$(call flat_session,top,func,typical,$(FLAT_FAULT)) > $(FLAT_FAULT)/logs/cut_top.log 2>&1 || status=1; \
