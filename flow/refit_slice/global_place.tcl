@@ -20,6 +20,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $placement_density
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Only a revision with spare_pitch set gets them. They come ahead of the
+# stitch, so that the spare flops join the chains by location, and detailed
+# placement legalizes them with the rest.
+if {[info exists spare_pitch]} {
+  source flow/spares.tcl
+  set spare_points [spare_grid $spare_origin [list $spare_pitch $spare_pitch] [list [spare_core_box]] \
+                      [spare_macro_boxes $spare_halo]]
+  spare_clusters $spare_points c 0 clk core
+  lassign [spare_pool] spare_count spare_area
+  lassign [spare_core_box] x0 y0 x1 y1
+  puts [format "spare cells: %d clusters, %d cells, %.1f um2, %.2f%% of the core" [llength $spare_points] \
+    $spare_count $spare_area [expr {100 * $spare_area / (($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 # Scan flops are dealt by height into one band for each chain, with equal
