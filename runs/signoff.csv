@@ -75,6 +75,21 @@ refit_slice_8533,setup_slack_ns,0.0294
 refit_slice_8533,synth_cells,24015
 refit_slice_8533,timed_endpoints,45640
 refit_slice_8533,wire_length_um,262684
+refit_slice_8533b,bench_cycles_per_triangle,3.422
+refit_slice_8533b,bench_gather_hit_pct,85.03
+refit_slice_8533b,cell_area_um2,6715.45
+refit_slice_8533b,core_area_um2,15959.3
+refit_slice_8533b,die_area_um2,16542.2
+refit_slice_8533b,excepted_endpoints,4
+refit_slice_8533b,exceptions,5
+refit_slice_8533b,hold_slack_ns,0.008428
+refit_slice_8533b,max_delays_ns,0.5
+refit_slice_8533b,period_ns,0.9375
+refit_slice_8533b,power_mw,42.7129
+refit_slice_8533b,setup_slack_ns,0.031101
+refit_slice_8533b,synth_cells,24015
+refit_slice_8533b,timed_endpoints,45932
+refit_slice_8533b,wire_length_um,269168
 refit_slice_eco,bench_cycles_per_triangle,3.422
 refit_slice_eco,bench_gather_hit_pct,85.03
 refit_slice_eco,cell_area_um2,6063.97
