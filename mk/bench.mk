@@ -26,7 +26,7 @@ PERIOD_NS := $(if $(filter 8533,$(GRADE_BASE)),0.9375,1.0)
 
 VERILATE := verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: bench-top bench-slice bench-account latency latency-bad-limit bench-top-fourstate bench-slice-fourstate latency-fourstate
+.PHONY: bench-top bench-slice bench-slice-replay-fault bench-account latency latency-bad-limit bench-top-fourstate bench-slice-fourstate latency-fourstate
 
 # ---------------------------------------------------------------------------
 # Builds
@@ -87,6 +87,12 @@ latency: $(BENCH_DIR)/latency/Vrefit_latency_tb
 # the check must fail when held to a limit the design cannot meet
 latency-bad-limit: $(BENCH_DIR)/latency/Vrefit_latency_tb
 	$(call run_all,$(BENCH_DIR)/latency/Vrefit_latency_tb,limit=4,$(BENCH_DIR)/latency/runs,LATENCY FAIL)
+
+# the slice's replay wait check must fail when held to 3 cycles
+BENCH_COMMA := ,
+bench-slice-replay-fault: $(BENCH_DIR)/slice/Vrefit_slice_tb
+	$(call run_all,$(BENCH_DIR)/slice/Vrefit_slice_tb,test=pending$(BENCH_COMMA)replay_wait_limit=3,$(BENCH_DIR)/slice/fault,BENCH FAIL)
+	@grep -m 1 'crossbar arrival stood' $(BENCH_DIR)/slice/fault/test_pending_replay_wait_limit_3.log
 
 # ---------------------------------------------------------------------------
 # The same runs in the team simulator, whose command tools/ gives

@@ -195,6 +195,7 @@ module refit_slice_tb;
   int  completion_delay_max  = 1;
   bit  hold_records          = 1'b0;
   bit  hold_completions      = 1'b0;
+  int  completions_released  = 0;
   int  inbound_gap_percent   = 0;
 
   held_t        record_held [$];
@@ -285,10 +286,13 @@ module refit_slice_tb;
         out_credits[0]++;
       end
 
-      // the crossbar forwards completions, those for this slice come back
-      if (!hold_completions && completion_held.size() > 0 && completion_held[0].due <= cycle) begin
+      // the crossbar forwards completions, those for this slice come back;
+      // while they are held, completions_released lets that many through
+      if ((!hold_completions || completions_released > 0) && completion_held.size() > 0 &&
+          completion_held[0].due <= cycle) begin
         automatic held_t        held = completion_held.pop_front();
         automatic logic [10:0]  parent = held.data[22:12];
+        if (hold_completions) completions_released--;
         upd_out_credit[1] <= 1'b1;
         out_credits[1]++;
         if (held.data[1] == 1'b0 && own(int'(parent)))
@@ -323,6 +327,58 @@ module refit_slice_tb;
       automatic logic [10:0] key = {stat_error_code, stat_error_node};
       if (!seen_errors.exists(key)) seen_errors[key] = 0;
       seen_errors[key]++;
+    end
+  end
+
+  // ==========================================================================
+  // Wait of crossbar arrivals behind replays
+  // ==========================================================================
+  // An arrival sent at edge E is in the input register from E + 1, and its
+  // credit, seen at edge C, says that the node update took it at C - 1. It
+  // stands at the head from the later of its load and the take of the one
+  // before. While replays_watched is set, every arrival must be taken within
+  // one cycle for the operation ahead of it, the replay wait of
+  // replay_wait_limit cycles, and 2 more for each completion sent while it
+  // stands (Specification, section 4.6). The case that sets it keeps record
+  // writes flowing and sends no triangle, so nothing else can hold an
+  // arrival back. Completions are counted from the arrival's head cycle on,
+  // which can only widen the limit, because the ports do not show when the
+  // first replay ahead of it entered.
+  int     replay_wait_limit = 8;
+  bit     replays_watched   = 1'b0;
+  longint arrivals_sent [$];
+  longint completions_sent [$];
+  longint last_take         = 0;
+  int     longest_stand     = -1;
+  int     longest_sent      = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      arrivals_sent.delete();
+      completions_sent.delete();
+    end else begin
+      if (upd_in_credit === 1'b1 && arrivals_sent.size() > 0) begin
+        automatic longint taken  = cycle - 1;
+        automatic longint loaded = arrivals_sent.pop_front() + 1;
+        automatic longint head   = (loaded > last_take) ? loaded : last_take;
+        automatic int     stand  = int'(taken - head - 1);
+        automatic int     sent   = 0;
+        foreach (completions_sent[i]) if (completions_sent[i] >= head && completions_sent[i] <= taken) sent++;
+        if (replays_watched) begin
+          if (stand > longest_stand) begin
+            longest_stand = stand;
+            longest_sent  = sent;
+          end
+          if (stand > replay_wait_limit + 1 + 2 * sent)
+            fail($sformatf("crossbar arrival stood %0d cycles at the head with %0d completions sent, limit %0d + 1 + 2 x %0d",
+                           stand, sent, replay_wait_limit, sent));
+        end
+        last_take = taken;
+        while (completions_sent.size() > 0 && completions_sent[0] <= taken) void'(completions_sent.pop_front());
+      end
+      if (upd_out_valid === 1'b1 && upd_out_data[0] === 1'b1 && arrivals_sent.size() > 0)
+        completions_sent.push_back(cycle - 1);
+      if (upd_in_valid === 1'b1) arrivals_sent.push_back(cycle - 1);
     end
   end
 
@@ -893,6 +949,66 @@ module refit_slice_tb;
     finish_pass(1'b1);
     record_delay_max = 1;
     end_case();
+
+    // Fourteen entries complete while the completion credits are held, so
+    // ten of them set pending bits. A stream of arrivals at entries that
+    // never complete then keeps the inbound side busy. Two credits are given
+    // back, and later all of them, so that replays go ahead of waiting
+    // arrivals first with few completions sent and then with many.
+    begin_case("pending_replays_ahead_of_arrivals");
+    begin
+      int held [$];
+      int stream [$];
+      scene = new(32'd38, 1'b1);
+      for (int k = 0; k < 14; k++) begin
+        int entry = scene.allocate(OWN);
+        int child = scene.allocate((OWN + 1 + k % 5) % SLICE_COUNT);
+        scene.count_of[entry] = 1;
+        scene.count_of[child] = 1;
+        scene.link(entry, sink((OWN + 1 + k % 5) % SLICE_COUNT), k % 4);
+        scene.link(child, entry, 0);
+        scene.add_triangle(child, WANT_ANY, WANT_ANY, WANT_ANY, 0);
+        held.push_back(entry);
+      end
+      for (int k = 0; k < 14; k++) begin
+        int entry = scene.allocate(OWN);
+        scene.count_of[entry] = 4;
+        scene.link(entry, sink((OWN + 1 + k % 5) % SLICE_COUNT), k % 4);
+        for (int c = 0; c < 3; c++) begin
+          int child = scene.allocate((OWN + 1 + c) % SLICE_COUNT);
+          scene.count_of[child] = 1;
+          scene.link(child, entry, c);
+          scene.add_triangle(child, WANT_ANY, WANT_ANY, WANT_ANY, 0);
+        end
+        stream.push_back(entry);
+      end
+      scene.commit_all();
+      load_meta(scene);
+      hold_completions = 1'b1;
+      start_pass(12'd24);
+      foreach (scene.model.completions[i])
+        if (scene.model.completions[i].parent inside {held}) inbound_queue.push_back(arrival_of(scene.model.completions[i]));
+      repeat (300) @(posedge clk);
+      if (seen_completions.size() != 2)
+        fail($sformatf("%0d completions sent on two credits, expected 2", seen_completions.size()));
+      longest_stand   = -1;
+      replays_watched = 1'b1;
+      foreach (scene.model.completions[i])
+        if (scene.model.completions[i].parent inside {stream}) inbound_queue.push_back(arrival_of(scene.model.completions[i]));
+      repeat (20) @(posedge clk);
+      completions_released = 2;
+      repeat (40) @(posedge clk);
+      $display("replays ahead of arrivals, two credits back: longest stand %0d cycles with %0d completions sent",
+               longest_stand, longest_sent);
+      hold_completions = 1'b0;
+      finish_pass(1'b1);
+      replays_watched = 1'b0;
+      $display("replays ahead of arrivals: longest stand %0d cycles with %0d completions sent, limit %0d + 1 + 2 x %0d",
+               longest_stand, longest_sent, replay_wait_limit, longest_sent);
+      if (longest_stand < 4) fail($sformatf("no crossbar arrival waited behind replays (longest stand %0d cycles)",
+                                            longest_stand));
+    end
+    end_case();
   endtask
 
   // a node of four children in another slice, never completed
@@ -1021,6 +1137,7 @@ module refit_slice_tb;
     test = "workload";
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("replay_wait_limit=%d", replay_wait_limit));
     hub_random    = new(seed * 32'h1F1F_0001);
     memory_random = new(seed * 32'h2E2E_0003);
     $display("bench: test %s seed %0d clock period %0.3f ns", test, seed, period_ns);
