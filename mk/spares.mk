@@ -4,8 +4,10 @@
 .PHONY: spare-reach spare-map-slice spare-map-top spare-clocks-slice spare-clocks-top \
         spare-clocks-slice-fault spare-clocks-top-fault
 
-# The slice's global placement makes the clusters in revision B alone.
+# The slice's global placement and the top's placement make the clusters
+# in revision B alone.
 $(SLICE_BUILD)/3_1_global.stamp: $(if $(filter 8533b,$(FLOW_GRADE)),flow/spares.tcl)
+$(TOP_BUILD)/3_place.stamp: $(if $(filter 8533b,$(FLOW_GRADE)),flow/spares.tcl)
 
 # ---------------------------------------------------------------------------
 # Reach of the spare drives and the grid pitch

@@ -24,7 +24,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # views, so the core tree reaches each slice that much before the top's
 # registers.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit {*}$tree_options
 
 # lite_clk root delay
 set ::clock_tree_built 1

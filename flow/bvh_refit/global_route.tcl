@@ -34,6 +34,9 @@ if {[info exists channel_port_layers]} {
     $channel_port_layers]
   puts "channel ports: [llength $held] nets held to $channel_port_layers"
 }
+if {[info exists channel_m5_adjustment]} {
+  set_global_routing_region_adjustment $channel_box -layer M5 -adjustment $channel_m5_adjustment
+}
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------

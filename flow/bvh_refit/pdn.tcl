@@ -108,15 +108,24 @@ if {[info exists band_stack_step]} {
         if {![dict exists $straps $column]} {
           continue
         }
-        lappend stacks [list $box [$net getName] $column [expr {round(([$box yMin] + [$box yMax]) / 2.0 / (2 * $row_height * $dbu))}]]
+        set level [expr {[$box isVia] ? "V$layer" : [[$box getTechLayer] getName]}]
+        lappend stacks [list $box [$net getName] $column [expr {round(([$box yMin] + [$box yMax]) / 2.0 / (2 * $row_height * $dbu))}] \
+          $level]
         dict set columns [$net getName] $column 1
       }
     }
   }
   set orders [dict map {net found} $columns {lsort -integer [dict keys $found]}]
   set removed 0
+  set reach   {}
   foreach stack $stacks {
-    lassign $stack box net column rail
+    lassign $stack box net column rail level
+    if {[info exists band_rail_strap_width] && $level in {VM2 M3}} {
+      set span [expr {[dict exists $reach $net,$column] ? [dict get $reach $net,$column] : [list [$box yMin] [$box yMax]]}]
+      dict set reach $net,$column [list [expr {min([lindex $span 0], [$box yMin])}] [expr {max([lindex $span 1], [$box yMax])}] \
+        [expr {([$box xMin] + [$box xMax]) / 2}]]
+      continue
+    }
     set offset [expr {$column * 0.1 * $dbu - $middle}]
     set step   [expr {$offset >= [lindex $zone 0] * $dbu && $offset <= [lindex $zone 1] * $dbu ? [lindex $zone 2] : $band_stack_step}]
     if {([lsearch -exact -integer [dict get $orders $net] $column] + $rail) % $step != 0} {
@@ -126,6 +135,49 @@ if {[info exists band_stack_step]} {
   }
   puts [format "band stacks: %d of %d shapes removed, one rail in %d kept at each strap, %s near the middle" \
     $removed [llength $stacks] $band_stack_step $zone]
+
+  # A revision may keep the first cut of every stack and join the rails of
+  # a net at each strap by an M3 strap under it, so that every rail still
+  # meets every strap while the upper stacks stand wide apart. No cell
+  # stands under a rail strap, since its pins could escape on M2 alone and
+  # detailed routing left shorts there.
+  if {[info exists band_rail_strap_width]} {
+    set m3    [[ord::get_db_tech] findLayer M3]
+    set half  [expr {round($band_rail_strap_width * $dbu / 2)}]
+    set site  [expr {round($site_width * $dbu)}]
+    set left  [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] xMin}]]
+    set keep_outs {}
+    dict for {key span} $reach {
+      lassign [split $key ,] net column
+      set swire [lindex [[$block findNet $net] getSWires] 0]
+      set x     [lindex $span 2]
+      odb::dbSBox_create $swire $m3 [expr {$x - $half}] [lindex $span 0] [expr {$x + $half}] [lindex $span 1] STRIPE
+      set x0 [expr {$left + ($x - $half - $left) / $site * $site}]
+      set x1 [expr {$left + ($x + $half - $left + $site - 1) / $site * $site}]
+      odb::dbBlockage_create $block $x0 [lindex $span 0] $x1 [lindex $span 1]
+      lappend keep_outs [list $x0 [lindex $span 0] $x1 [lindex $span 1]]
+    }
+
+    # taps under a strap step east beside it
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $tap_cell} continue
+      set box [$inst getBBox]
+      foreach keep_out $keep_outs {
+        lassign $keep_out x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set status [$inst getPlacementStatus]
+          $inst setPlacementStatus PLACED
+          $inst setLocation $x1 [$box yMin]
+          $inst setPlacementStatus $status
+          incr moved
+          break
+        }
+      }
+    }
+    puts [format "band rail straps: %d on M3, %.3f um wide, no cell under them, %d taps moved beside them" \
+      [dict size $reach] $band_rail_strap_width $moved]
+  }
 }
 
 # ---------------------------------------------------------------------------

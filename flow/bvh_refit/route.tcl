@@ -73,21 +73,46 @@ set_dont_use $hold_cells
 detailed_placement
 
 # wires of nets whose pins changed or moved are routed anew
-set rerouted 0
-dict for {name pins} [net_shapes $block] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc unroute_changed {block before} {
+  set rerouted 0
+  dict for {name pins} [net_shapes $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
     }
-    incr rerouted
   }
+  return $rerouted
 }
-puts "repair on extracted wires: $rerouted nets routed again"
+puts "repair on extracted wires: [unroute_changed $block $before] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 global_connect
+
+# A revision may extract and repair the routed layout again, since the
+# wires of the repair's own buffers are routed after it and can detour
+# round the hub.
+if {[info exists repair_rounds]} {
+  for {set round 2} {$round <= $repair_rounds} {incr round} {
+    write_def $build/5_2_route_round$round.def
+    extract_as_signoff $build/5_2_route_round$round.def $build/5_2_route_round$round.spef \
+      $build/logs/5_2_extract_round$round.log [list [file normalize $::env(SLICE_LEF)]]
+    read_spef $build/5_2_route_round$round.spef
+    read_constraints
+    set before [net_shapes $block]
+    global_route -start_incremental
+    repair_electrical
+    detailed_placement
+    puts "repair round $round: [unroute_changed $block $before] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/5_2_route_drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    global_connect
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Antennas

@@ -83,6 +83,23 @@ for {set k 0} {$k < $core_scan_chains} {incr k} {
 }
 stitch_chain $block [expr {$first_top_chain + $core_scan_chains}] $lite_flops
 
+# Spare flops of a revision join the chains of the clock that reaches them,
+# and their names must say that same domain.
+if {[info exists spare_pitch]} {
+  foreach {domain flops} [list core $core_flops lite $lite_flops] {
+    set spares 0
+    foreach entry $flops {
+      set name [[lindex $entry 2] getName]
+      if {![string match spare_* $name]} continue
+      if {![string match spare_${domain}_* $name]} {
+        error "scan stitch: spare flop $name on a $domain chain"
+      }
+      incr spares
+    }
+    puts "scan stitch: $spares spare flops on the $domain chains"
+  }
+}
+
 # every scan flop of the top is on a chain
 set stitched [expr {[llength $core_flops] + [llength $lite_flops]}]
 set scan_flops 0

@@ -9,11 +9,47 @@ source flow/bvh_refit/settings_8533.tcl
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
+# The slice's pitch, from the reach of the weakest x1 spare drive at SS
+# under sign-off's extraction (flow/spare_reach.tcl). The top takes the
+# same grid over its band.
+set spare_pitch 13.0
 
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
+# The root nets of the gated trees under the hub's completion gates ran up
+# to 209 um of M6 and M7 from one BUFx12f, and the one under link 4 read
+# 81.2 ps at SS on the grade's routed top. No two cells of a tree stand
+# further apart than this (um), so such a net gets a buffer on its way.
+set clock_buffer_distance 50
 
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
+# Global routes overflowed beside the band's M7 straps over the hub, where
+# each via stack from a rail takes M4 and M6 tracks from the band's long
+# wires. Every rail keeps its first cut at each strap, the rails of a net
+# are joined under the strap by an M3 strap as wide as the stacks, and the
+# stacks above M3 stand on every sixth rail. Each rail then meets every
+# strap, where the grade's rails met every second one.
+set band_rail_strap_width 0.496
+set band_stack_step       6
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# The leaf stream's port nets run about 95 um up the middle channel with no
+# row for a buffer. Two of them took M5 for most of that run, where the
+# grade's took M7, and read 115 and 120 ps at SS in sign-off's electrical
+# check. Held to M6 and M7 alone, they no longer fitted the channel's M7
+# tracks and zigzagged (111 nets over 110 ps). Half of M5's capacity in the
+# channel is taken from the global router instead, so that the nets share
+# M5 and M7. The box is the channel between slices 2 and 3 (um).
+set channel_box            {562.086 0.0 571.968 93.15}
+set channel_m5_adjustment  0.5
+
+# The wires of the repair's own buffers are routed after it, and on the
+# first routed layout of this revision two of them at the hub read 115 and
+# 123 ps at SS in sign-off's electrical check. The routed layout is
+# extracted and repaired once more.
+set repair_rounds 2
