@@ -33,6 +33,9 @@ PROVE := tools/prove.sh
 # $(PROVE_ECO) TOP WORK_DIR BASE_NETLIST ECO_NETLIST CLOCKS THREADS BLOCK_LIBERTY_FILES
 PROVE_ECO := tools/prove_eco.sh
 
+# $(PROVE_METAL) TOP WORK_DIR NETLIST HINT_DIRS CLOCKS THREADS RTL_FILES
+PROVE_METAL := tools/prove_metal.sh
+
 # ---------------------------------------------------------------------------
 # Simulation
 # ---------------------------------------------------------------------------
