@@ -48,20 +48,23 @@ signoff-function:
 # ---------------------------------------------------------------------------
 # RELEASE selects the configurations judged, since all of them take longer
 # than one working day: 1.0 is the base and the next stepping of both
-# levels, 1.1 the LPDDR5X-8533 grade, all is both. Each whole sign-off runs
-# alone for its memory, and every step runs whatever the others give.
+# levels, 1.1 the LPDDR5X-8533 grade, 1.2 revision B of the grade and its
+# metal change, all is every release. Each whole sign-off runs alone for
+# its memory, and every step runs whatever the others give.
 RELEASE ?= all
 
 # extra options of the whole sign-off runs of a level (--record)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 own-checks-8533 rebuild-1.0
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 own-checks-8533 own-checks-8533b own-checks-metal \
+        rebuild-1.0 rebuild-1.1
 
 signoff:
 	status=0; \
 	$(if $(filter 1.0 all,$(RELEASE)),$(MAKE) signoff-1.0 || status=1;) \
 	$(if $(filter 1.1 all,$(RELEASE)),$(MAKE) signoff-1.1 || status=1;) \
-	$(if $(filter 1.0 1.1 all,$(RELEASE)),,echo "RELEASE=$(RELEASE) names no release"; status=1;) \
+	$(if $(filter 1.2 all,$(RELEASE)),$(MAKE) signoff-1.2 || status=1;) \
+	$(if $(filter 1.0 1.1 1.2 all,$(RELEASE)),,echo "RELEASE=$(RELEASE) names no release"; status=1;) \
 	exit $$status
 
 # Both levels in both revisions, the project's own checks, then the
@@ -103,6 +106,41 @@ own-checks-8533:
 rebuild-1.0:
 	$(MAKE) gds-slice views-slice
 	$(MAKE) gds-top views-top eco-gds-slice eco-views-slice eco-gds-top eco-views-top
+
+# Revision B of the grade from synthesis with its sign-off recorded and its
+# own checks, the metal change on its routed top with its sign-off and own
+# checks, releases 1.0 and 1.1 rebuilt and compared with their builds
+# (RELEASE_1_0_BUILD, RELEASE_1_1_BUILD), then the hand-off of every
+# revision.
+RELEASE_1_1_BUILD ?=
+
+signoff-1.2:
+	status=0; \
+	$(MAKE) FLOW_GRADE=8533b SIGNOFF_FLAGS=--record signoff-slice || status=1; \
+	$(MAKE) FLOW_GRADE=8533b SIGNOFF_FLAGS=--record signoff-top || status=1; \
+	$(MAKE) FLOW_GRADE=8533b own-checks-8533b || status=1; \
+	$(MAKE) SIGNOFF_FLAGS=--record signoff-metal || status=1; \
+	$(MAKE) own-checks-metal || status=1; \
+	$(MAKE) rebuild-1.0 || status=1; \
+	$(MAKE) compare-release REFERENCE=$(RELEASE_1_0_BUILD) STAMPS_MAY_DIFFER=1 || status=1; \
+	$(MAKE) rebuild-1.1 || status=1; \
+	$(MAKE) compare-release REFERENCE=$(RELEASE_1_1_BUILD) COMPARED="refit_slice_8533 bvh_refit_8533" \
+	  STAMPS_MAY_DIFFER=1 || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+own-checks-8533b:
+	$(call run_checks,targets-slice targets-top flat-timing scan-shift-slice scan-shift-top reset-fourstate latency \
+	  replay-order bench-slice-replay-fault spare-clocks-slice spare-clocks-top spare-clocks-slice-fault \
+	  spare-clocks-top-fault spare-map-slice spare-map-top)
+
+own-checks-metal:
+	$(call run_checks,erratum-test erratum-test-fault erratum-bench erratum-test-netlist erratum-test-netlist-fault \
+	  equivalence-metal equivalence-metal-fault)
+
+rebuild-1.1:
+	$(MAKE) FLOW_GRADE=8533 gds-slice views-slice
+	$(MAKE) FLOW_GRADE=8533 gds-top views-top views-slice-shift views-top-shift
 
 # ---------------------------------------------------------------------------
 # Continuous integration

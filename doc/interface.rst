@@ -202,10 +202,13 @@ STOP    Acts during a pass or a tag sweep, and is ignored while idle, in
         DISCARD and in the drain after ACK. Ends the pass or sweep with
         ERR_CODE 7, as an error does (section 8).
 ACK     Clears DONE. In the DISCARD state it starts the drain (section
-        8).
+        8). With the metal change of revision B it also clears ERROR
+        when the unit is idle (section 7.4).
 ======  ================================================================
 
-START, STOP and ACK in one write act in that order.
+START, STOP and ACK in one write act in that order. The ACK of a write
+therefore finds the unit idle only if BUSY was 0 before the write and the
+same write does not start a pass.
 
 A STOP during a tag sweep sets ERROR with ERR_CODE 7 and enters DISCARD, and
 the sweep runs on. ``leaf_ready`` is then high for the rest of the sweep, as in
@@ -364,8 +367,54 @@ after the START.
 7.4 Done interrupt
 ------------------
 
-``irq_done`` is high while DONE or ERROR is set. DONE is cleared by START or
-ACK, and ERROR by START. A pass that ended with an error leaves DONE at 0.
+``irq_done`` is high while DONE or ERROR is set, and follows a change of
+either bit in ``STATUS`` two ``clk`` cycles later. A pass that ended with an
+error leaves DONE at 0. DONE is cleared by START or ACK. ERROR is cleared by
+START, and a core reset clears both.
+
+A metal-only change of revision B of the LPDDR5X-8533 grade alters this
+rule, so that software can lower ``irq_done`` after an error without
+starting a pass. The writes that clear ERROR in each build are listed in the
+following table.
+
+==========================================  ==================================
+Build                                       Writes that clear ERROR
+==========================================  ==================================
+Releases 1.0 and 1.1, and revision B of     START
+the grade as built
+Revision B with the metal change            START, or ACK while the unit is
+                                            idle (section 4.2)
+==========================================  ==================================
+
+An ACK taken while the unit is busy leaves ERROR set in every build, also
+when it starts the drain in the DISCARD state, so ERROR never falls without
+a software write and is never set for a single cycle only. ERR_CODE is
+cleared by START only, and ERR_NODE changes only at the next error or a core
+reset, so both still hold the error after an ACK has cleared ERROR. Without the metal change a unit
+left idle after an error keeps ``irq_done`` high until the next START.
+
+The outcomes of the writes that meet an error are listed in the following
+table, for a first error of code c. Each ``STATUS`` value is read once BUSY
+is 0, so 0xc04 stands for ERR_CODE c with ERROR set and 0xc00 for ERR_CODE c
+alone.
+
+=============================================  ===================  ===================
+Writes                                         Without the change   With the change
+=============================================  ===================  ===================
+ACK in DISCARD, then the drain                 0xc04, ``irq_done``  0xc04, ``irq_done``
+                                               high                 high
+A further ACK while idle                       0xc04, ``irq_done``  0xc00, ``irq_done``
+                                               high                 low
+STOP and ACK in one write while idle           0xc04, ``irq_done``  0xc00, ``irq_done``
+                                               high                 low
+STOP and ACK in one write during a pass        0x704, ``irq_done``  0x704, ``irq_done``
+(DISCARD and the drain at once)                high                 high
+START, STOP and ACK in one write while idle    0x704, ``irq_done``  0x704, ``irq_done``
+(the pass starts, stops and drains)            high                 high
+=============================================  ===================  ===================
+
+The outcome of the last two rows does not depend on ``STATUS`` before the
+write, because the ACK acts while the unit is busy.
 
 7.5 Arrival order
 -----------------
@@ -431,7 +480,8 @@ finishes. Software stops the traversal stream and writes ACK. The unit then
 drops no more beats (``leaf_ready`` low), waits until all earlier reads,
 writes, arrivals and pending completions have drained, and clears BUSY and
 DISCARD. Only then is START accepted, so that the next pass contains only its
-own triangles.
+own triangles. ERROR stays set after the drain, because the ACK that started
+it was taken while the unit was busy. It is cleared as section 7.4 gives.
 
 9 Resets
 ========
@@ -470,9 +520,19 @@ Held write                          Response  Outcome
 
 A held STOP raises ``irq_done`` and ``leaf_ready`` within the same 12 cycles.
 ``leaf_ready`` then stays high until ACK, so beats are taken and dropped for
-the rest of the sweep. ``STATUS`` reads 0x71D during the sweep and 0x70D after
-it. After ACK the unit drains and clears BUSY, and ``STATUS`` reads 0x704,
-with ``irq_done`` high until the next START.
+the rest of the sweep. After ACK the unit drains and clears BUSY. The values
+of ``STATUS`` and ``irq_done`` that follow are listed in the following table.
+Only the last step differs between the builds of section 7.4.
+
+=========================================  ======================  ======================
+Step                                       Without the change      With the change
+=========================================  ======================  ======================
+During the sweep                           0x71D, high             0x71D, high
+After the sweep                            0x70D, high             0x70D, high
+ACK, after the drain                       0x704, high             0x704, high
+A further ACK while idle                   0x704, high until the   0x700, low
+                                           next START
+=========================================  ======================  ======================
 
 An access caught while crossing to the core side is answered with SLVERR and
 has no effect. A ``TOPO`` write reaches its node memory 5 ``clk`` cycles after

@@ -5,7 +5,8 @@ HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK  = $(HANDOFF)/work
 
 .PHONY: views-top views-top-fault views-slice-shift views-top-shift handoff handoff-base handoff-eco \
-        handoff-8533 handoff-build-8533 handoff-fault
+        handoff-8533 handoff-build-8533 handoff-8533b handoff-build-8533b handoff-8533b-metal \
+        handoff-fault
 
 # ---------------------------------------------------------------------------
 # Top abstract and timing views
@@ -123,6 +124,29 @@ HANDOFF_8533_scripts       =
 handoff-build-8533:
 	$(MAKE) FLOW_GRADE=8533 views-slice views-top views-slice-shift views-top-shift gds-slice gds-top
 
+# Revision B of the grade adds each level's spare map.
+HANDOFF_8533b_needs       ?= handoff-build-8533b
+HANDOFF_8533b_refit_slice ?= $(BUILD)/refit_slice_8533b
+HANDOFF_8533b_bvh_refit   ?= $(BUILD)/bvh_refit_8533b
+HANDOFF_8533b_constraints  = constraints/8533/$(1).$(2).sdc
+HANDOFF_8533b_spef        ?= 6_final.spef
+HANDOFF_8533b_scripts      = $(HANDOFF_8533b_$(1))/spares.csv
+
+handoff-build-8533b:
+	$(MAKE) FLOW_GRADE=8533b views-slice views-top views-slice-shift views-top-shift gds-slice gds-top \
+	  spare-map-slice spare-map-top
+
+# The metal change of revision B changes the top alone, whose folder also
+# gives the change's script and report.
+HANDOFF_8533b_metal_needs       ?= views-metal gds-metal
+HANDOFF_8533b_metal_refit_slice ?= $(BUILD)/refit_slice_8533b
+HANDOFF_8533b_metal_bvh_refit   ?= $(BUILD)/bvh_refit_8533b_metal
+HANDOFF_8533b_metal_constraints  = constraints/8533/$(1).$(2).sdc
+HANDOFF_8533b_metal_spef        ?= 6_final.spef
+HANDOFF_8533b_metal_scripts      = $(BUILD)/$(1)_8533b/spares.csv \
+                                   $(if $(filter bvh_refit,$(1)),flow/bvh_refit/metal_eco.tcl \
+                                     $(HANDOFF_8533b_metal_bvh_refit)/reports/metal_change.rpt)
+
 # ---------------------------------------------------------------------------
 # Standalone constraints
 # ---------------------------------------------------------------------------
@@ -214,6 +238,8 @@ handoff:
 	$(MAKE) FLOW_GRADE= handoff-base || status=1; \
 	$(MAKE) FLOW_GRADE= handoff-eco || status=1; \
 	$(MAKE) FLOW_GRADE= handoff-8533 || status=1; \
+	$(MAKE) FLOW_GRADE= handoff-8533b || status=1; \
+	$(MAKE) FLOW_GRADE= handoff-8533b-metal || status=1; \
 	exit $$status
 
 handoff-base: $(HANDOFF_base_needs)
@@ -224,6 +250,12 @@ handoff-eco: $(HANDOFF_eco_needs)
 
 handoff-8533: $(HANDOFF_8533_needs)
 	@$(call handoff_revision,8533)
+
+handoff-8533b: $(HANDOFF_8533b_needs)
+	@$(call handoff_revision,8533b)
+
+handoff-8533b-metal: $(HANDOFF_8533b_metal_needs)
+	@$(call handoff_revision,8533b_metal)
 
 # ---------------------------------------------------------------------------
 # Planted faults

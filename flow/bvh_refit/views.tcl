@@ -3,6 +3,9 @@
 # ===========================================================================
 source flow/platform.tcl
 set build build/bvh_refit$grade_suffix
+if {[info exists ::env(VIEW_BUILD)]} {
+  set build $::env(VIEW_BUILD)
+}
 set view  $::env(VIEW)
 
 # ---------------------------------------------------------------------------
