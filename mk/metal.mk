@@ -108,7 +108,9 @@ views-metal: $(METAL_VIEWS)
 	@grep -E '^(PASS|FAIL|  )' $(METAL)/logs/views_check.log
 
 $(METAL)/views/views.stamp: $(METAL)/6_final.odb $(METAL)/6_final.spef flow/platform.tcl flow/bvh_refit/views.tcl \
-                            constraints/8533/bvh_refit.func.sdc constraints/8533/bvh_refit.shift.sdc FORCE
+                            constraints/8533/bvh_refit.func.sdc constraints/8533/bvh_refit.shift.sdc \
+                            $(foreach mode,_ _shift_,$(foreach corner,slow typical fast,\
+                              $(METAL_SLICE)/refit_slice$(mode)$(corner).lib)) FORCE
 	$(content_stamp)
 
 $(METAL_VIEWS) &: $(METAL)/views/views.stamp

@@ -21,51 +21,60 @@ with no router marker. Runs 24 and 25 timed the routed layouts of runs 20
 and 21 at the LPDDR5X-8533 grade's constraints, and the grade's top runs
 before run 38 are judged at global route, with the flow's own timer.
 
-===  ================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================
-Run  Level             Commit    Stage           WNS ps  TNS ps  Hold   Overflow  DRC     Util %  Record
-===  ================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================
-1    refit_slice       67fc337   placement       +64.8   0       \-     \-        \-      60.6    queue depth 16 (run 2)
-2    refit_slice       d4929f9   placement       +79.9   0       \-     \-        \-      61.0    ``queue_depth.rst``
-3    refit_slice       6efce00*  route           \-      \-      \-     0         2       62.9    ``slice_stacked_macros.rst``
-4    refit_slice       6efce00*  GDS             +47.8   0       +0.7   0         0       62.2    ``slice_routed_hold.rst``
-5    refit_slice       6efce00*  sign-off        +53.0   0       +11.0  0         0       62.9    ``slice_gated_sram_clock.rst``
-6    refit_slice       6efce00   sign-off        +53.9   0       +11.2  0         0       62.5    ``slice_signoff.rst``
-7    refit_slice       8041806   sign-off        +53.9   0       +11.2  0         0       62.5    ``slice_signoff_pass.rst``
-8    bvh_refit         8041806   placement       -23.1   -23     \-     \-        \-      55.9    before top scan (this table)
-9    bvh_refit         b4bfb4b*  placement       -83.1   -1,904  +20.9  \-        \-      57.2    ``top_lite_scan_chain.rst``
-10   bvh_refit         b4bfb4b*  GRT             +23.2   0       +8.2   65        \-      57.2    ``top_lite_clock.rst``
-11   bvh_refit         b4bfb4b*  sign-off        +74.7   0       +13.1  68        36,289  57.2    ``top_signoff.rst``
-12   bvh_refit         27ac66d   GDS             +51.2   0       +12.2  69        \-      57.4    ``top_signoff.rst`` (hold cells 9.64%)
-13   bvh_refit         27ac66d   GDS             +51.3   0       +12.1  69        \-      57.4    ``top_signoff.rst`` (hold cells 9.62%)
-14   bvh_refit         e631e0a   GDS             +53.9   0       +5.0   906       \-      57.0    ``top_hold_repair.rst`` (hold cells 1.43%)
-15   bvh_refit         e631e0a   sign-off        +63.6   0       +8.9   349       0       57.1    ``top_signoff_run15.rst``, ``top_hold_repair.rst``
-16   bvh_refit         bf6a97f   sign-off        +22.2   0       +5.6   205       0       57.5    ``base_signoff_run16.rst``, ``top_throughput_attempts.rst``
-17   refit_slice       bf6a97f   sign-off        +53.9   0       +11.2  0         0       62.5    ``base_signoff_run16.rst`` (layout of run 7)
-18   refit_slice       0f82c80*  ECO sign-off    +53.9   0       +6.2   \-        0       62.6    ``eco_signoff_run18.rst`` (PASS)
-19   bvh_refit         0f82c80*  ECO sign-off    +22.4   0       +5.1   \-        0       57.6    ``eco_signoff_run18.rst`` (FAIL on the goal only)
-20   refit_slice       ba8172e   sign-off        +53.9   0       +11.2  0         0       62.5    ``release_signoff_run20.rst`` (clean checkout)
-21   bvh_refit         ba8172e   sign-off        +22.2   0       +5.6   205       0       57.5    ``release_signoff_run20.rst`` (clean checkout)
-22   refit_slice       ba8172e   ECO sign-off    +53.9   0       +6.2   \-        0       62.6    ``release_signoff_run20.rst`` (clean checkout)
-23   bvh_refit         ba8172e   ECO sign-off    +22.4   0       +5.1   \-        0       57.6    ``release_signoff_run20.rst`` (clean checkout)
-24   refit_slice       0624e33   timing at 8533  -8.6    -28     +6.2   \-        \-      62.5    ``grade_8533_run24.rst`` (layout of run 20)
-25   bvh_refit         0624e33   timing at 8533  -40.3   -831    +0.6   \-        \-      57.5    ``grade_8533_run24.rst`` (layout of run 21)
-26   refit_slice_8533  0624e33*  timing          +32.4   0       +8.8   0         0       65.8    ``grade_8533_run24.rst`` (outline over the goal)
-27   refit_slice_8533  0624e33   GDS             +30.4   0       +7.2   0         0       65.8    ``grade_8533_run24.rst``
-28   refit_slice_8533  250a7f8*  sign-off        +29.4   0       +9.4   0         0       65.1    ``grade_8533_run24.rst`` (PASS)
-29   bvh_refit_8533    0624e33   GRT             -69.6   -107    +9.4   1,603     \-      \-      ``grade_8533_run24.rst``
-30   bvh_refit_8533    250a7f8*  GRT             -7.8    -8      +10.0  240       \-      \-      ``grade_8533_run24.rst``
-31   bvh_refit_8533    250a7f8*  GRT             +0.8    0       -1.2   1,867     \-      \-      ``grade_8533_run24.rst``
-32   bvh_refit_8533    250a7f8*  CTS             -493.1  -3,155  +9.0   \-        \-      \-      ``grade_8533_run24.rst``
-33   bvh_refit_8533    250a7f8   GRT             +20.8   0       +9.9   1,464     \-      \-      ``grade_8533_run24.rst``
-34   bvh_refit_8533    250a7f8*  CTS             -104.4  -1,570  +5.3   \-        \-      \-      ``grade_8533_run24.rst``
-35   bvh_refit_8533    f770bf9*  GRT             -52.8   -53     +10.0  73        \-      \-      ``grade_8533_run24.rst``
-36   bvh_refit_8533    f770bf9*  GRT             -16.5   -17     +9.7   163       \-      \-      ``grade_8533_run24.rst``
-37   bvh_refit_8533    f770bf9   GRT             +20.8   0       +10.0  14        \-      \-      ``grade_8533_run24.rst``
-38   bvh_refit_8533    f770bf9*  sign-off        +34.4   0       +9.0   14        0       58.4    ``grade_8533_run24.rst`` (FAIL: drop, 3 slews)
-39   bvh_refit_8533    7fbca99   sign-off        +33.7   0       +10.1  163       0       58.3    ``grade_8533_run24.rst`` (FAIL: 3 port slews)
-40   bvh_refit_8533    7fbca99*  GDS             +48.6   0       +8.8   730       0       58.5    ``grade_8533_run24.rst`` (full stacks, not signed off)
-41   bvh_refit_8533    57ce017   sign-off        +59.6   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (OPEN; clock slew 81.2 ps)
-42   bvh_refit_8533    8f4719b   slew ECO        +59.7   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (slack, electrical; clock 76.4 ps)
-43   refit_slice_8533  c461ffc   sign-off        +29.4   0       +9.4   0         0       65.1    ``release_signoff_run43.rst`` (clean checkout, PASS)
-44   bvh_refit_8533    c461ffc   sign-off        +59.7   0       +10.1  65        0       58.3    ``release_signoff_run43.rst`` (clean checkout, OPEN)
-===  ================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================
+===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================
+Run  Level              Commit    Stage           WNS ps  TNS ps  Hold   Overflow  DRC     Util %  Record
+===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================
+1    refit_slice        67fc337   placement       +64.8   0       \-     \-        \-      60.6    queue depth 16 (run 2)
+2    refit_slice        d4929f9   placement       +79.9   0       \-     \-        \-      61.0    ``queue_depth.rst``
+3    refit_slice        6efce00*  route           \-      \-      \-     0         2       62.9    ``slice_stacked_macros.rst``
+4    refit_slice        6efce00*  GDS             +47.8   0       +0.7   0         0       62.2    ``slice_routed_hold.rst``
+5    refit_slice        6efce00*  sign-off        +53.0   0       +11.0  0         0       62.9    ``slice_gated_sram_clock.rst``
+6    refit_slice        6efce00   sign-off        +53.9   0       +11.2  0         0       62.5    ``slice_signoff.rst``
+7    refit_slice        8041806   sign-off        +53.9   0       +11.2  0         0       62.5    ``slice_signoff_pass.rst``
+8    bvh_refit          8041806   placement       -23.1   -23     \-     \-        \-      55.9    before top scan (this table)
+9    bvh_refit          b4bfb4b*  placement       -83.1   -1,904  +20.9  \-        \-      57.2    ``top_lite_scan_chain.rst``
+10   bvh_refit          b4bfb4b*  GRT             +23.2   0       +8.2   65        \-      57.2    ``top_lite_clock.rst``
+11   bvh_refit          b4bfb4b*  sign-off        +74.7   0       +13.1  68        36,289  57.2    ``top_signoff.rst``
+12   bvh_refit          27ac66d   GDS             +51.2   0       +12.2  69        \-      57.4    ``top_signoff.rst`` (hold cells 9.64%)
+13   bvh_refit          27ac66d   GDS             +51.3   0       +12.1  69        \-      57.4    ``top_signoff.rst`` (hold cells 9.62%)
+14   bvh_refit          e631e0a   GDS             +53.9   0       +5.0   906       \-      57.0    ``top_hold_repair.rst`` (hold cells 1.43%)
+15   bvh_refit          e631e0a   sign-off        +63.6   0       +8.9   349       0       57.1    ``top_signoff_run15.rst``, ``top_hold_repair.rst``
+16   bvh_refit          bf6a97f   sign-off        +22.2   0       +5.6   205       0       57.5    ``base_signoff_run16.rst``, ``top_throughput_attempts.rst``
+17   refit_slice        bf6a97f   sign-off        +53.9   0       +11.2  0         0       62.5    ``base_signoff_run16.rst`` (layout of run 7)
+18   refit_slice        0f82c80*  ECO sign-off    +53.9   0       +6.2   \-        0       62.6    ``eco_signoff_run18.rst`` (PASS)
+19   bvh_refit          0f82c80*  ECO sign-off    +22.4   0       +5.1   \-        0       57.6    ``eco_signoff_run18.rst`` (FAIL on the goal only)
+20   refit_slice        ba8172e   sign-off        +53.9   0       +11.2  0         0       62.5    ``release_signoff_run20.rst`` (clean checkout)
+21   bvh_refit          ba8172e   sign-off        +22.2   0       +5.6   205       0       57.5    ``release_signoff_run20.rst`` (clean checkout)
+22   refit_slice        ba8172e   ECO sign-off    +53.9   0       +6.2   \-        0       62.6    ``release_signoff_run20.rst`` (clean checkout)
+23   bvh_refit          ba8172e   ECO sign-off    +22.4   0       +5.1   \-        0       57.6    ``release_signoff_run20.rst`` (clean checkout)
+24   refit_slice        0624e33   timing at 8533  -8.6    -28     +6.2   \-        \-      62.5    ``grade_8533_run24.rst`` (layout of run 20)
+25   bvh_refit          0624e33   timing at 8533  -40.3   -831    +0.6   \-        \-      57.5    ``grade_8533_run24.rst`` (layout of run 21)
+26   refit_slice_8533   0624e33*  timing          +32.4   0       +8.8   0         0       65.8    ``grade_8533_run24.rst`` (outline over the goal)
+27   refit_slice_8533   0624e33   GDS             +30.4   0       +7.2   0         0       65.8    ``grade_8533_run24.rst``
+28   refit_slice_8533   250a7f8*  sign-off        +29.4   0       +9.4   0         0       65.1    ``grade_8533_run24.rst`` (PASS)
+29   bvh_refit_8533     0624e33   GRT             -69.6   -107    +9.4   1,603     \-      \-      ``grade_8533_run24.rst``
+30   bvh_refit_8533     250a7f8*  GRT             -7.8    -8      +10.0  240       \-      \-      ``grade_8533_run24.rst``
+31   bvh_refit_8533     250a7f8*  GRT             +0.8    0       -1.2   1,867     \-      \-      ``grade_8533_run24.rst``
+32   bvh_refit_8533     250a7f8*  CTS             -493.1  -3,155  +9.0   \-        \-      \-      ``grade_8533_run24.rst``
+33   bvh_refit_8533     250a7f8   GRT             +20.8   0       +9.9   1,464     \-      \-      ``grade_8533_run24.rst``
+34   bvh_refit_8533     250a7f8*  CTS             -104.4  -1,570  +5.3   \-        \-      \-      ``grade_8533_run24.rst``
+35   bvh_refit_8533     f770bf9*  GRT             -52.8   -53     +10.0  73        \-      \-      ``grade_8533_run24.rst``
+36   bvh_refit_8533     f770bf9*  GRT             -16.5   -17     +9.7   163       \-      \-      ``grade_8533_run24.rst``
+37   bvh_refit_8533     f770bf9   GRT             +20.8   0       +10.0  14        \-      \-      ``grade_8533_run24.rst``
+38   bvh_refit_8533     f770bf9*  sign-off        +34.4   0       +9.0   14        0       58.4    ``grade_8533_run24.rst`` (FAIL: drop, 3 slews)
+39   bvh_refit_8533     7fbca99   sign-off        +33.7   0       +10.1  163       0       58.3    ``grade_8533_run24.rst`` (FAIL: 3 port slews)
+40   bvh_refit_8533     7fbca99*  GDS             +48.6   0       +8.8   730       0       58.5    ``grade_8533_run24.rst`` (full stacks, not signed off)
+41   bvh_refit_8533     57ce017   sign-off        +59.6   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (OPEN; clock slew 81.2 ps)
+42   bvh_refit_8533     8f4719b   slew ECO        +59.7   0       +10.1  65        0       58.3    ``grade_8533_run24.rst`` (slack, electrical; clock 76.4 ps)
+43   refit_slice_8533   c461ffc   sign-off        +29.4   0       +9.4   0         0       65.1    ``release_signoff_run43.rst`` (clean checkout, PASS)
+44   bvh_refit_8533     c461ffc   sign-off        +59.7   0       +10.1  65        0       58.3    ``release_signoff_run43.rst`` (clean checkout, OPEN)
+45   bvh_refit_8533     ee4bcec   flat timing     +33.6   0       +6.9   \-        \-      \-      ``revision_b_run45.rst`` (layouts of runs 43, 44)
+46   refit_slice_8533b  81b9f7f   sign-off        +31.1   0       +8.4   1         0       66.6    ``revision_b_run45.rst`` (FAIL: record alone)
+47   refit_slice_8533b  81b9f7f   sign-off        +31.1   0       +8.4   1         0       66.6    ``revision_b_run45.rst`` (PASS, recorded)
+48   bvh_refit_8533b    17a24db*  timing          +18.6   0       +10.1  1         0       \-      ``revision_b_run45.rst`` (4 slews over 110 ps)
+49   bvh_refit_8533b    17a24db*  timing          +18.8   0       +10.0  1         0       \-      ``revision_b_run45.rst`` (2 slews over 110 ps)
+50   bvh_refit_8533b    17a24db*  GDS             \-      \-      \-     1         0       \-      ``revision_b_run45.rst`` (channel on M6, M7 alone)
+51   bvh_refit_8533b    17a24db   sign-off        +33.2   0       +10.1  3         0       59.0    ``revision_b_run45.rst`` (FAIL: wells, 1 slew)
+52   bvh_refit_8533b    17a24db   flat timing     +38.1   0       +8.9   \-        \-      \-      ``revision_b_run45.rst``
+53   bvh_refit_8533b    319231a   metal change    \-      \-      \-     \-        0       59.0    ``revision_b_run45.rst`` (frozen, equiv)
+===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================

@@ -29,6 +29,21 @@ bvh_refit_8533,setup_slack_ns,0.059651
 bvh_refit_8533,synth_cells,26669
 bvh_refit_8533,timed_endpoints,51094
 bvh_refit_8533,wire_length_um,1.83518e+06
+bvh_refit_8533b,bench_cycles_per_triangle,1.433
+bvh_refit_8533b,bench_gather_hit_pct,85.03
+bvh_refit_8533b,cell_area_um2,12099.4
+bvh_refit_8533b,core_area_um2,83641.6
+bvh_refit_8533b,die_area_um2,190759
+bvh_refit_8533b,excepted_endpoints,28
+bvh_refit_8533b,exceptions,6
+bvh_refit_8533b,hold_slack_ns,0.010089
+bvh_refit_8533b,max_delays_ns,0.9375
+bvh_refit_8533b,period_ns,0.9375
+bvh_refit_8533b,power_mw,269.769
+bvh_refit_8533b,setup_slack_ns,0.033153
+bvh_refit_8533b,synth_cells,26669
+bvh_refit_8533b,timed_endpoints,53194
+bvh_refit_8533b,wire_length_um,1.90026e+06
 bvh_refit_eco,bench_cycles_per_triangle,1.433
 bvh_refit_eco,bench_gather_hit_pct,85.03
 bvh_refit_eco,cell_area_um2,9291.21

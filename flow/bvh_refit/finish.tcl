@@ -23,6 +23,15 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
+# No cell stands under a band rail strap, but fill must, or the n-well of
+# each row breaks there and the pieces beside the strap lose their taps.
+if {[info exists band_rail_strap_width]} {
+  set blockages [$block getBlockages]
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  puts "fill: [llength $blockages] placement blockages under rail straps taken off"
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
