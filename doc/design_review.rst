@@ -482,3 +482,139 @@ Release 1.0 was reviewed in the same way, and its findings are listed below.
        operation entered three cycles behind a held merge stage.
        ``make replay-order-fault`` fails the test on a copy of the node
        update without that hold (waited 0 cycles).
+
+3 Review of release 1.2
+=======================
+
+Release 1.2 adds spare cells to both levels of the LPDDR5X-8533 grade
+(revision B) and a metal-only change of the register block on revision B's
+top. The plan for both was reviewed before the work began, and its findings
+are listed in the following table with the same columns as above. The runs
+named are listed in the runs index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-15
+     - With ERROR cleared after the drain, every error test's shared check
+       (ERROR and ``irq_done`` high after the drain) and the held STOP
+       across a core reset (STATUS 0x704, ``irq_done`` high until START)
+       would fail on the changed netlist, and the Interface
+       Specification's done interrupt and core reset sections and three
+       integration sequences gave the old rule.
+     - serious
+     - The bench's and the model's changed expectations are patches in
+       ``eco/``, applied with the RTL patch to a copy. After each error's
+       drain the bench writes ACK again and expects ERROR clear with
+       ERR_CODE and ERR_NODE kept, and after the held STOP a further ACK
+       gives 0x700 with ``irq_done`` low. The Interface Specification
+       (sections 4.2, 7.4, 8 and 9.1) and the Integration Notes (sections
+       2.3, 4 and 5) give the behaviour of revision B as built and with the
+       change, and the released text stays true for releases 1.0 and 1.1.
+     - ``make erratum-bench``: the twelve runs of the top bench on the
+       patched copy pass, and the same bench fails on the unpatched RTL on
+       the new checks alone. The bench on the changed netlist in the metal
+       configuration's gate simulation (runs 53 and 55). ``make erratum-test``
+       and its netlist targets (DR-16).
+   * - DR-16
+     - STOP with ACK in one write after the stream has been quiet gives
+       DISCARD, DRAIN and idle in three cycles, so clearing ERROR at the end
+       of the drain would make ``irq_done`` a one-cycle pulse that no read
+       sees, and an error taken in the cycle of an ACK during RUN would be
+       cleared with no software read.
+     - serious
+     - An ACK clears ERROR only when the unit is idle at the ACK (BUSY 0
+       before the write, and no START in it). An ACK while busy leaves
+       ERROR set, so ERROR never falls without a software write and never
+       pulses. The change is made in metal from the nets that clear DONE.
+     - ``make erratum-test`` on the patched RTL: an error pass with ACK in
+       DISCARD and again when idle, STOP with ACK while idle and during a
+       pass, START with STOP and ACK from ERROR clear and set, an error
+       placed from two cycles before to nine after an ACK of a running
+       pass, and the held STOP across a core reset, with STATUS after each
+       step and ``irq_done`` falling within two cycles of the ACK's
+       response and never elsewhere. ``make erratum-test-fault`` fails it
+       on the unpatched RTL on the six ACKs while idle (12 error lines).
+       ``make erratum-test-netlist`` passes on the changed netlist and
+       ``make erratum-test-netlist-fault`` fails it on revision B's
+       netlist (runs 53 and 55).
+   * - DR-17
+     - Spare flip-flops on the nearest leaf can sit behind one of the four
+       ``core_clk`` gates of the register block or on ``lite_clk``. A spare
+       behind the TOPO gate is clocked only during TOPO writes, and extra
+       leaf load hits the gated tree that read 81.2 ps at SS.
+     - serious
+     - Spare flip-flops hang on the clock ports' nets before the tree is
+       built, so they are ordinary sinks of free-running leaves, and a few
+       at the register block hang on ``lite_clk``. Their names give the
+       domain, an own check proves both rules, and spare loads count in
+       the tree's slew.
+     - ``make FLOW_GRADE=8533b spare-clocks-slice spare-clocks-top`` and
+       their fault targets, which plant a spare behind a clock gate, one
+       cut from its chain and one without a domain in its name (on the layouts of runs 47 and 51).
+       The clock slew check on both levels of revision B (runs 47 and 51).
+   * - DR-18
+     - A pitch set by an x1 cell's full reach at 110 ps leaves no margin.
+       The branch to a spare adds to a loaded net, sign-off's extraction
+       reads long wires slower (116 ps where the flow read under 110), and
+       a metal change can resize nothing.
+     - serious
+     - The pitch is derived so that the wire to the spare and the wire
+       from it each keep 90 ps at SS under sign-off's extraction from the
+       weakest x1 drive of a cluster. The grid sets the pool (Specification,
+       section 18.1).
+     - ``make FLOW_GRADE=8533b spare-reach`` (AOI21x1, 15.9 to 16.2 um, a
+       pitch of 13 um). Slack and electrical of the metal configuration,
+       which judge the changed nets (runs 53 and 55).
+   * - DR-19
+     - Spare flip-flops on no chain contradict full scan. The chain check
+       fails on scan flip-flops on no chain, and a plain spare that a fix
+       uses becomes a functional register that no metal change can put on
+       a chain.
+     - serious
+     - Spare flip-flops are the design's scan flip-flop with D tied,
+       stitched into the local chains.
+     - The chain rule of ``make FLOW_GRADE=8533b spare-clocks-slice
+       spare-clocks-top``, and ``make FLOW_GRADE=8533b scan-shift-slice
+       scan-shift-top``, which flush every chain with the spares on it
+       (on the layouts of runs 47 and 51).
+   * - R6-1
+     - START does not clear ERR_NODE, while the plan said that START
+       cleared both ERR_CODE and ERR_NODE.
+     - minor
+     - The plan keeps both registers' present rules. ERR_CODE is cleared
+       by START only, and ERR_NODE only by the next error or a core reset
+       (Interface Specification, section 7.4).
+     - ``make erratum-test``: ERR_NODE read after each ACK while idle
+       equals the error's node, and the patched bench's shared error check
+       reads ERR_NODE after the ACK.
+   * - R6-2
+     - The plan named revision B's netlist as the equivalence reference of
+       the metal configuration, which would prove the change away.
+     - minor
+     - The reference is the patched RTL synthesized again (``make
+       synth-metal``).
+     - ``make equivalence-metal`` and sign-off's equiv of the metal
+       configuration (runs 53 and 55).
+   * - R6-3
+     - Spares raise the slice's starting utilization by about half a point,
+       which the plan did not state.
+     - minor
+     - Utilization is stated with and without spares (Specification,
+       section 18.1).
+     - The targets check's utilization lines with and without spares
+       (``make FLOW_GRADE=8533b targets-slice targets-top``, on the layouts of runs 47 and 51).
+   * - R6-4
+     - ``irq_done`` follows STATUS two core cycles later, so a test that
+       reads it at the write's response could judge the old value.
+     - minor
+     - The Interface Specification (section 7.4) states the two-cycle
+       latency, and the tests allow for it.
+     - ``make erratum-test`` checks that ``irq_done`` falls after the ACK is
+       taken and no later than two cycles after its response.

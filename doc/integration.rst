@@ -103,9 +103,12 @@ A core reset alone is taken only with the unit quiet:
 
 1. Stop the traversal stream.
 2. Write ``CTRL`` with STOP and ACK set. A running pass ends with ERR_CODE 7
-   and its remaining work drains. An idle unit only clears DONE.
+   and its remaining work drains, with ERROR left set. An idle unit only
+   clears DONE, and with the metal change of revision B (section 5) also
+   ERROR.
 3. Poll ``STATUS`` until BUSY is 0. ``irq_done`` stays high after a STOP
-   until the reset.
+   until the reset clears ERROR, or with the metal change until a further
+   ACK.
 4. Assert ``rst_n``, with the L1 side of the AXI4 port.
 5. After release, poll ``STATUS`` until BUSY is 0 (end of the sweep), and
    write ``VBASE_*`` and ``RBASE_*`` again. The topology is kept, except a
@@ -152,10 +155,23 @@ work already inside finishes. Software then:
 1. reads ``ERR_CODE`` and ``ERR_NODE``,
 2. stops the traversal stream,
 3. writes ``CTRL.ACK``, after which ``leaf_ready`` falls and the unit drains,
-4. polls ``STATUS`` until BUSY and DISCARD are 0,
+4. polls ``STATUS`` until BUSY and DISCARD are 0, with ERROR still set,
 5. corrects the cause and writes START, which clears ERROR.
 
 Only then does a new pass begin, and it contains only its own triangles.
+The ACK of step 3 is taken while the unit is busy, so it leaves ERROR and
+``irq_done`` high in every revision. Software that leaves the unit idle after
+step 4 lowers ``irq_done`` as follows:
+
+- In revision B of the LPDDR5X-8533 grade with its metal change, it writes
+  ACK again. ERROR clears and ``irq_done`` falls, while ERR_CODE and
+  ERR_NODE keep the error.
+- In releases 1.0 and 1.1 and in revision B as built, only START clears
+  ERROR, so the interrupt controller masks ``irq_done`` until the next pass.
+
+The outcome of each write in these sequences, and the ``STATUS`` values that
+follow, are given in the Interface Specification, section 7.4.
+
 DONE stays 0 after a pass that ended with an error, while ``ROOT_*`` takes
 the box of any root completion that still arrives. When several errors are
 reported in one cycle, the unit records the first in a fixed order
@@ -181,9 +197,26 @@ wrap the pass tag does not advance, so the next START sweeps again.
 5 Interrupt
 ===========
 
-``irq_done`` is a level on ``clk``, high while DONE or ERROR is set. ACK
-clears DONE and START clears both. Its pin is on the south edge beside the
-leaf-work pins. An interrupt controller on another clock must synchronise it.
+``irq_done`` is a level on ``clk``, high while DONE or ERROR is set, and
+follows ``STATUS`` two ``clk`` cycles later. The writes that clear each bit
+are listed in the following table.
+
+==========================================  ==========  ============================
+Revision                                    DONE        ERROR
+==========================================  ==========  ============================
+Releases 1.0 and 1.1, revision B as built   START, ACK  START
+Revision B with the metal change            START, ACK  START, ACK while idle
+==========================================  ==========  ============================
+
+Revision B is the LPDDR5X-8533 grade rebuilt with spare cells, and its metal
+change rewires them in the register block. An ACK is taken while idle when
+BUSY was 0 before the write and the same write does not start a pass
+(Interface Specification, section 4.2). An ACK taken while the unit is busy
+leaves ERROR set in every revision, so ``irq_done`` never falls after an
+error without a software write.
+
+The pin of ``irq_done`` is on the south edge beside the leaf-work pins. An
+interrupt controller on another clock must synchronise it.
 
 6 Scan
 ======
@@ -530,3 +563,53 @@ pass on its layout. Three drivers of that layout are SLVT cells put in by
 the stage after routing that mends the last transition misses, one of them
 the root buffer of a gated clock tree at the hub, so the top's clock
 latency in the views already holds them (Specification, section 16.3).
+
+14 Revision B of the LPDDR5X-8533 grade
+=======================================
+
+Revision B is the grade rebuilt with spare cells in the base layers of
+both levels, with the grade's RTL, constraints, outlines, pins and clocks
+(Specification, section 18). Its metal change fixes the erratum of
+section 5 in the register block by wiring spare cells of the top, and
+leaves the slice as revision B built it.
+
+14.1 Spare cells
+----------------
+
+Each level holds clusters of 17 spare cells on a grid of 13 um, listed by
+name, cell, domain and place in its spare map (``spares.csv`` in each
+level's hand-off folder). The gates' inputs are tied and their outputs open.
+The spare flip-flops are scan flip-flops with D tied low on free-running
+leaves of ``clk`` (``spare_core_*``) or, at the register block,
+``lite_clk`` (``spare_lite_*``), and stand on the scan chains of their
+domain, so a chain's length includes them. Tests that count flip-flops on
+a chain must take them in (section 6).
+
+14.2 Metal change
+-----------------
+
+The metal change keeps every cell, its place, the pins, the outline and the
+clock tree of revision B, and lays new wires and vias on M1 to M5 alone.
+Its hand-off folder holds the change's script and its report of the spares
+used and the nets laid again. Its LEF abstract and pins equal revision B's.
+
+14.3 Flat timing
+----------------
+
+The project's flat timing check once read the grade's worst setup path as
++6.4 ps at SS, from ``u_update_hub.g_link[3].u_record.head_q[28]`` to
+``scan_out[13]``, wholly in the top and against the 450 ps output budget of
+the scan ports. A port budget counts from the register nearest the mean
+clock arrival of the registers that a timing session holds. The flat
+session also held the slices' 66,132 registers, which are clocked earlier
+than the top's, so its reference moved into slice 5 and shared less of the
+clock tree with the launching register. Of the 48.3 ps between the views,
+17.4 ps was the earlier reference and 30.9 ps the smaller credit for
+reconvergence pessimism. An integrator times the unit with the standalone
+constraints of section 8.2, whose budgets are numbers measured on the top,
+and then sees the top's reference. The flat session now reads the
+constraints as the top view resolves them, and the grade's worst flat setup
+path is the slice's own worst path between registers, at +33.6 ps
+(run 45). No path across a slice boundary is near it (+76.7 ps flat against
++76.1 ps with the slice's timing view), and extraction explains none of the
+gap, since the slice's worst path reads the same alone and flat.

@@ -1367,3 +1367,245 @@ The top is not signed off in any configuration, because the unit's
 throughput of 1.433 cycles a triangle misses the goal of about 0.7
 (section 7). The Release 1.1 Notes list what is delivered and what stays
 open.
+
+18 Revision B of the grade
+==========================
+
+Revision B is the LPDDR5X-8533 grade rebuilt from the same RTL, constraints
+and locked limits with spare cells in the base layers of both levels, so
+that later fixes can be made in metal alone. The outlines, pins, macro
+places, band and port groups of the grade are kept. Every layout and check
+target of make builds revision B when given ``FLOW_GRADE=8533b``, and its
+configurations are ``signoff/refit_slice_8533b.toml`` and
+``signoff/bvh_refit_8533b.toml``. Revision B also takes the grade top's two
+layout weaknesses at their cause (section 16.3): its clock tree meets 80 ps
+as built, with no stage after routing, and the grid over the hub is laid
+out with the band's long wires in view.
+
+18.1 Spare cells
+----------------
+
+Spares stand in clusters of 17 cells (2.0 um2), listed in the following
+table. Every spare's name starts with ``spare_``. Gates are named
+``spare_<cluster>_<gate>``, and flip-flops ``spare_core_<cluster>_ff0`` and
+``_ff1``, or ``spare_lite_`` on ``lite_clk``.
+
+===========================  ======  ==============================================
+Cell                         Count   Connection
+===========================  ======  ==============================================
+NAND2x1, NOR2x1              2, 2    inputs tied, output open
+AND2x2, OR2x2, XOR2x2        1 each  inputs tied, output open
+AOI21x1, OAI21x1             1 each  inputs tied, output open
+INVx1                        2       input tied, output open
+BUFx2, BUFx4                 1 each  input tied, output open
+SDFHx1 (the design's scan    2       D tied low, SE on ``scan_en``, SI and QN on a
+flip-flop)                           local chain, CK on a free-running leaf
+TIELOx1, TIEHIx1             1 each  drive the tied inputs of the cluster
+===========================  ======  ==============================================
+
+All spares are RVT. The inputs of the NAND2, AND2 and OAI21 are tied high
+and the others low. Gates and tie cells are held against repair. The
+flip-flops take their clock from the clock port's net before the tree is
+built (``clk``, or ``lite_clk`` at the register block), so the tree builder
+hangs them on free-running leaves as ordinary sinks, never behind a clock
+gate, and counts their load in the tree's slew. They join the chains by
+location with the other scan flip-flops, the ``lite_clk`` spares on the
+top's ``lite_clk`` chain. Clusters are made after global placement and
+before the scan stitch, at grid points snapped to a row, and are legalized
+with the other cells.
+
+A metal-only change can resize neither a spare nor the drivers of the nets
+that it joins. The pitch is therefore set so that the wire from a fix's
+source to a spare and the wire from the spare to its load each keep the
+transition at the load within 90 ps at SS under sign-off's extraction,
+from the cluster's weakest drive. ``make FLOW_GRADE=8533b spare-reach``
+extracts a routed slice as sign-off does, takes the 90% quantile of the
+wire per micron of its two-pin nets of 10 um or more, and times a ladder of
+that wire from each spare drive to the largest x1 input of a cluster
+(OAI21x1 pin B, 1.17 fF), with 90 ps at the drive's inputs. The reach of the
+drives is listed in the following table.
+
+======================  ==================  =======================
+Drive                   Reach, grade slice  Reach, revision B slice
+======================  ==================  =======================
+AOI21x1                 16.2 um             16.0 um
+OAI21x1                 16.5 um             16.3 um
+NAND2x1                 17.5 um             17.2 um
+NOR2x1                  18.4 um             18.1 um
+INVx1                   19.7 um             19.4 um
+SDFHx1                  20.3 um             20.0 um
+XOR2x2, AND2x2, OR2x2   51.3 to 53.5 um     50.6 to 52.8 um
+BUFx2, BUFx4            53.7, 107.6 um      53.0, 106.1 um
+======================  ==================  =======================
+
+A square grid of pitch P puts every point within a Manhattan distance of P
+of a grid point, so a fix whose source and load stand together finds a
+cluster with each wire at most P long. The cluster's half width and half
+height (1.35 and 0.54 um) and one row of snapping (0.27 um) come off the
+shortest reach, so P is the whole number of microns below R - 2.16 um. A
+first build of revision B at 14 um read R = 15.9 um, which allows 13 um, and
+both levels take a pitch of 13 um. The ladder is an estimate from the 90%
+quantile of the wire. The 247 two-pin nets of the grade's slice that an x1
+gate drives, up to 19 um long, read at most 72 ps at their loads in the same
+extraction. A fix whose source and load stand d apart needs P + d within
+the reach, which the grid does not promise.
+
+The pool of each level is listed in the following table.
+
+===================================  ==============================  ==============================
+Item                                 Slice                           Top
+===================================  ==============================  ==============================
+Grid                                 13 um over the core, clear of   13 um over the band's rows,
+                                     the macros' keep-outs           26 um at the register block
+Clusters                             73 on ``clk``                   522 on ``clk``, 3 on ``lite_clk``
+Spare cells, area                    1,241 cells, 145.8 um2          8,925 cells, 1,072.5 um2
+Spare flip-flops                     146 on the 12 chains            1,044 on the three ``clk``
+                                                                     chains, 6 on the ``lite_clk``
+                                                                     chain
+Starting utilization                 53.1% without spares, 54.0%     5.83% of the band's rows
+                                     with them                       without spares, 7.08% with them
+Final utilization                    65.73% without spares, 66.64%   58.47% without spares, 59.03%
+                                     with them                       with them
+===================================  ==============================  ==============================
+
+The slice's starting utilization of 53.1% is the functional cells', and the
+spares add 0.91 points of the core to it. The top's starting figure is
+taken over the band's rows after global placement, and its final figures
+count cells, taps and the six slices over the core. The spare flip-flops
+and their cells are 2.17% of the slice's cell area and 8.86% of the top's. The project's own checks count
+spares as a class of their own, and give the SLVT share, the hold-cell share
+and the utilization with and without them.
+
+18.2 Clock tree and grid of the top
+-----------------------------------
+
+The grade's clock miss was the root net of the gated tree under the hub's
+completion head gate of link 4, one BUFx12f driving four tree buffers over
+209 um of M6 and M7 (81.2 ps at SS). Revision B builds its trees with no two
+cells of a tree more than 50 um apart (``-distance_between_buffers``), so
+the root nets of the hub's gated trees are buffered on their way, with the
+spare flip-flops among the sinks.
+
+The grade's global-route overflow lay beside the band's M7 straps over the
+hub, where each via stack from a rail to a strap takes M4 and M6 tracks
+from the band's long wires. Revision B keeps the first cut of every stack,
+joins the rails of a net under each band strap by an M3 strap 0.496 um wide
+with no cell under it, and keeps the stacks above M3 on every sixth rail,
+shifting by one rail from strap to strap. Every rail still meets every strap
+of its net, where the grade's rails met every second one. The leaf stream's
+port nets run about 95 um up the middle channel with no row for a buffer,
+and half of M5's capacity in the channel is withheld from the global router
+so that they share M5 and M7 (section 18.3).
+
+18.3 Results
+------------
+
+The figures of revision B are listed in the following table, from the
+whole sign-off of the slice (run 47) and of the top (run 51), and the
+project's own checks on the same layouts. Revision B is not signed off at
+the top: run 51 failed on one pin over the data transition limit and on
+n-wells cut at the band's rail straps. The layout after it mends the wells
+with fill under the straps, and its LVS passed (run 54), but its whole
+sign-off is still to be run.
+
+=================================  ==============================  ==============================
+Target                             Slice                           Top
+=================================  ==============================  ==============================
+Verdict                            SIGNOFF PASS, signed off        SIGNOFF FAIL: one slew, wells
+                                   (run 47)                        (run 51); not signed off
+Setup at SS, 0.9375 ns             +31.1 ps                        +33.2 ps
+Hold at FF, 10 ps uncertainty      +8.4 ps                         +10.1 ps
+Nets over 110 ps                   none                            one pin, 111.8 ps at SS
+Clock transition, SS, as built     63.5 ps                         68.4 ps
+Global-route overflow              1 track                         3 tracks (1 in runs 48, 49)
+SLVT share of cells                0%                              4.93%, 5.58% without spares
+Hold cells, share of cell area     4.61%, 4.71% without spares     3.91%, 4.29% without spares
+Static drop, VDD and VSS           0.24%, 0.25%                    1.24%, 1.67%, summed 1.48% and
+                                                                   1.92%
+Power on the workload              42.7 mW                         269.8 mW
+Flat timing of the unit            \-                              +38.1 ps setup at SS, +8.9 ps
+                                                                   hold at FF (run 52)
+=================================  ==============================  ==============================
+
+The top's clock tree meets 80 ps at every corner and mode as it is built,
+against the grade's 81.2 ps before its stage after routing, with the spare
+flip-flops among its loads. Its static drop stays within the top's 2% with
+every rail meeting every strap. The global route still ends with 3 tracks
+of overflow in single gcells of the band, which detailed routing clears
+with no marker, and the miss stands in ``signoff/pending``.
+
+The leaf stream's port nets run about 95 um up the middle channel from
+their south pins, with no row for a buffer, to their first load in the
+band. The grade's nets ran on M7 there and passed. In revision B two of
+them took M5 and read 114.6 and 119.6 ps at SS (run 49). Held to M6 and M7
+alone they no longer fitted the channel's M7 tracks and zigzagged (run 50),
+and with half of M5's capacity in the channel withheld from the global
+router one pin reads 111.8 ps (run 51), the load of ``leaf_data[0]``. Its
+wire sets the slew, since a smaller load buffer moves it by under 1.4 ps.
+After these three attempts the miss stands in ``signoff/pending`` with this
+figure and cause.
+
+19 Metal change of revision B
+=============================
+
+The metal change fixes an erratum of the register block: an ACK written
+while the unit is idle also clears STATUS.ERROR, so that a driver can lower
+``irq_done`` after an error pass without starting another (Interface
+Specification, section 7.4). An ACK taken while the unit is busy leaves
+ERROR set, and ERR_CODE and ERR_NODE keep their rules. The RTL, model and
+bench changes are patches in ``eco/`` that ``make erratum-copy`` applies to
+a copy, and ``make synth-metal`` synthesizes the patched RTL as the
+equivalence reference. The slice is not changed.
+
+The netlist already holds the terms. DONE is cleared through one cell whose
+output, ``done_kept``, is low for a CTRL write with ACK, or with START while
+idle. ERROR's next state becomes
+``error_next & (done_kept | ~idle | START)``, built from three spares of
+the cluster beside the ERROR register, listed in the following table with
+the nets that ``make metal-top`` laid (its report,
+``reports/metal_change.rpt``).
+
+========================  ===========  ==========================================
+Spare                     Cell         Inputs
+========================  ===========  ==========================================
+``spare_band89_nand2_1``  NAND2x1      ``idle``, ``~(START & idle)``
+``spare_band89_or2``      OR2x2        ``done_kept``, the NAND2's output
+``spare_band89_and2``     AND2x2       ``error_next``, the OR2's output
+========================  ===========  ==========================================
+
+Nine nets were laid again, 0.9 to 20.5 um each, on M2 to M4: the four
+source nets, the three new nets and the cluster's two tie nets. No other
+wire changed length, no cell was added, removed, moved or resized, and the
+router left no marker. Reading ACK from its own register through two spares
+missed hold by 12.0 ps at FF in a first trial, since ``lite_clk`` registers
+are clocked about 53 ps before ERROR's, and a branch from the START register
+read 117.9 ps, so the change reads the nets behind DONE's clear. Through the
+spares setup is +173.4 ps at SS and hold +61.4 ps at FF in the flow's
+extraction.
+
+The configuration ``signoff/bvh_refit_8533b_metal.toml`` keeps the grade's
+limits. Its frozen table holds the base layers, placement, clock tree,
+ports, pins and outline against revision B's final database, and every
+shape from V5 up. The change's own checks are listed in the following
+table (run 53).
+
+==============================================  ================================================
+Check                                           Result
+==============================================  ================================================
+Sign-off's frozen check                         15 of 15 items, 0 cells changed, 9 nets laid
+Sign-off's equivalence, patched RTL             6 of 6 items
+``make equivalence-metal``                      proved
+``make equivalence-metal-fault``                no proof on revision B's netlist (no answer,
+                                                not a counterexample)
+``make erratum-test``, on the patched RTL       pass
+``make erratum-test-fault``, RTL as it stands   fails on the six ACKs while idle, 12 lines
+``make erratum-test-netlist``                   pass on the changed top netlist
+``make erratum-test-netlist-fault``             fails on revision B's netlist, 12 lines
+``make erratum-bench``                          12 runs of the top bench pass on the patched
+                                                copy
+==============================================  ================================================
+
+The proof against revision B's netlist ends without an answer, because the
+difference reaches a port only after an error pass and two CTRL writes,
+deeper than the search goes, so the directed test is the check that sees
+revision B fail.

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===========================================================
-Runs 45 to 53: Revision B of the Grade and the Metal Change
+Runs 45 to 55: Revision B of the Grade and the Metal Change
 ===========================================================
 
 These runs built revision B of the LPDDR5X-8533 grade, which adds spare
@@ -96,8 +96,8 @@ FF (run 52).
 The n-wells broke because no cell, fill included, stood under the M3 rail
 straps, so each row's well was cut at every strap. From the commit after
 17a24db the final stage takes the placement blockages off before fill, so
-that fill stands under the straps. That layout's wells have not yet been
-judged by a whole sign-off.
+that fill stands under the straps. Run 54 judged that layout's LVS alone
+(commit 3eb01d0), and it passed, the wells among its items.
 
 The one slew over the limit is the load of ``leaf_data[0]``, whose net runs
 about 95 um up the middle channel from its south pin with no row for a
