@@ -1,7 +1,7 @@
 # ===========================================================================
 # spares.mk : spare cells of revision B
 # ===========================================================================
-.PHONY: spare-reach spare-map-slice spare-map-top spare-clocks-slice spare-clocks-top \
+.PHONY: spare-reach spare-map-slice spare-map-top spare-maps-doc spare-clocks-slice spare-clocks-top \
         spare-clocks-slice-fault spare-clocks-top-fault
 
 # The slice's global placement and the top's placement make the clusters
@@ -40,6 +40,12 @@ spare-map-top: $(TOP_BUILD)/spares.csv
 $(SLICE_BUILD)/spares.csv $(TOP_BUILD)/spares.csv: %/spares.csv: %/6_final.odb flow/spare_map.tcl
 	$(call run_logged,$*/logs/spare_map.log,MAP_DATABASE=$< MAP_FILE=$@ $(LAYOUT) flow/spare_map.tcl)
 	@grep -E '^spare map' $*/logs/spare_map.log
+
+# The committed copies in doc/spares, taken from revision B's layouts
+spare-maps-doc:
+	$(MAKE) FLOW_GRADE=8533b spare-map-slice spare-map-top
+	cp $(BUILD)/refit_slice_8533b/spares.csv doc/spares/refit_slice_8533b.csv
+	cp $(BUILD)/bvh_refit_8533b/spares.csv doc/spares/bvh_refit_8533b.csv
 
 # ---------------------------------------------------------------------------
 # Clocks and chains of the spare flops
