@@ -578,7 +578,7 @@ leaves the slice as revision B built it.
 
 Each level holds clusters of 17 spare cells on a grid of 13 um, listed by
 name, cell, domain and place in its spare map (``spares.csv`` in each
-level's hand-off folder). The gates' inputs are tied and their outputs open.
+level's hand-off folder, and ``doc/spares``). The gates' inputs are tied and their outputs open.
 The spare flip-flops are scan flip-flops with D tied low on free-running
 leaves of ``clk`` (``spare_core_*``) or, at the register block,
 ``lite_clk`` (``spare_lite_*``), and stand on the scan chains of their

@@ -108,6 +108,30 @@ Replacing the load by a smaller buffer changed its slew by under 1.4 ps in
 sign-off's parasitics. The miss stands in ``signoff/pending`` with this
 figure and cause.
 
+Own checks of revision B
+------------------------
+
+The project's own checks on the layouts of runs 47 and 51 (the top's
+netlist is the same after the fill of run 54) are listed in the following
+table.
+
+===========================================  ===================================================
+Check                                        Result
+===========================================  ===================================================
+``spare-clocks-slice``, ``-top``             PASS: 146 and 1,050 spare flip-flops on
+                                             free-running leaves of their own port, each on a
+                                             chain
+``spare-clocks-*-fault``                     each fails on the three planted spares
+``scan-shift-slice``                         PASS: 12 chains of 930 or 931 flip-flops
+``scan-shift-top``                           PASS: chains 12 to 14 of 4,018 and 4,019 on
+                                             ``clk``, chain 15 of 113 on ``lite_clk``, two-state
+                                             and four-state
+``reset-fourstate``                          PASS: 1,303 cycles, no unknown control output
+``flat-timing``                              PASS: +38.1 ps setup at SS, +8.9 ps hold at FF
+``targets-slice``, ``targets-top``           PASS but the summed drop, whose top report was
+                                             made on run 51's layout before the fill
+===========================================  ===================================================
+
 Metal change
 ------------
 
