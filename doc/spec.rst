@@ -1609,3 +1609,8 @@ The proof against revision B's netlist ends without an answer, because the
 difference reaches a port only after an error pass and two CTRL writes,
 deeper than the search goes, so the directed test is the check that sees
 revision B fail.
+
+The metal configuration's whole sign-off (run 55) passes 28 checks and is
+open on the throughput goal and on the one pin over 110 ps that revision B
+holds (section 18.3), which the change keeps. It is therefore not signed
+off.

@@ -78,5 +78,5 @@ Run  Level              Commit    Stage           WNS ps  TNS ps  Hold   Overflo
 52   bvh_refit_8533b    17a24db   flat timing     +38.1   0       +8.9   \-        \-      \-      ``revision_b_run45.rst``
 53   bvh_refit_8533b    319231a   metal change    \-      \-      \-     \-        0       59.0    ``revision_b_run45.rst`` (frozen, equiv)
 54   bvh_refit_8533b    3eb01d0   LVS             \-      \-      \-     3         \-      59.0    ``revision_b_run45.rst`` (fill under the straps, PASS)
-55   bvh_refit_8533b    3eb01d0   metal sign-off  METAL_WNS  0       METAL_HOLD  3         METAL_DRC  59.0    ``revision_b_run45.rst`` (METAL_VERDICT_SHORT)
+55   bvh_refit_8533b    3eb01d0   metal sign-off  +33.2   0       +10.1  3         0       59.0    ``revision_b_run45.rst`` (OPEN: goal, 1 slew)
 ===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================

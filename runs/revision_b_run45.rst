@@ -144,5 +144,26 @@ removed, resized or moved, 9 nets laid again, V5 to M9 unchanged) and its
 equivalence check 6 of 6 against the patched RTL synthesized again. The
 project's equivalence proof passed, the directed test passed on the changed
 netlist and failed on revision B's on the six ACKs while idle, and the top
-bench passed on the patched copy (``make own-checks-metal``). The metal
-configuration's whole sign-off has not been run.
+bench passed on the patched copy (``make own-checks-metal``).
+
+Run 55 remade the change on the layout with fill under the rail straps
+(commit 3eb01d0) and ran the metal configuration's whole sign-off with
+``--record`` (``make signoff-metal``, 75 min on 8 threads).
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst hold370898/A 0.1118 ns
+           [open: the same pin as revision B's, ...]
+   OPEN  goals        4 of 5 items passed
+   SIGNOFF OPEN bvh_refit_8533b_metal (not signed off): 28 passed; open:
+   electrical, goals; not applicable: antenna, rebuilt, faults, record
+
+The frozen check found no change to the base layers, placement, clock tree,
+ports, pins and outline (cells added, removed, resized and moved 0, 9 nets
+laid again), and equivalence proved 454 outputs and 11,320 registers equal
+to the patched RTL synthesized again. Gate simulation of the patched bench
+on the changed netlist, LVS (the wells among its items), DRC, routing,
+grid and static drop (1.24% VDD, 1.67% VSS) passed, with setup +33.2 ps
+at SS, hold +10.1 ps at FF and 269.8 mW. The project's equivalence proof
+and clock slew check (68.4 ps at SS) passed after it.
