@@ -57,7 +57,7 @@ RELEASE ?= all
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 own-checks-8533 own-checks-8533b own-checks-metal \
-        rebuild-1.0 rebuild-1.1
+        rebuild-1.0 rebuild-1.1 rebuild-compare-1.2
 
 signoff:
 	status=0; \
@@ -112,21 +112,32 @@ rebuild-1.0:
 # checks, releases 1.0 and 1.1 rebuilt and compared with their builds
 # (RELEASE_1_0_BUILD, RELEASE_1_1_BUILD), then the hand-off of every
 # revision.
+# The rebuilds share no folder with revision B, so they run beside it in a
+# make of their own (log: rebuild-1.2.log), which keeps the run within one
+# working day; the hand-off waits for both.
 RELEASE_1_1_BUILD ?=
 
 signoff-1.2:
+	@mkdir -p $(BUILD)/logs
 	status=0; \
+	$(MAKE) -j1 rebuild-compare-1.2 > $(BUILD)/logs/rebuild-1.2.log 2>&1 & rebuild=$$!; \
 	$(MAKE) FLOW_GRADE=8533b SIGNOFF_FLAGS=--record signoff-slice || status=1; \
 	$(MAKE) FLOW_GRADE=8533b SIGNOFF_FLAGS=--record signoff-top || status=1; \
 	$(MAKE) FLOW_GRADE=8533b own-checks-8533b || status=1; \
 	$(MAKE) SIGNOFF_FLAGS=--record signoff-metal || status=1; \
 	$(MAKE) own-checks-metal || status=1; \
+	wait $$rebuild || { status=1; echo "FAIL rebuild and comparison of releases 1.0 and 1.1"; }; \
+	tail -40 $(BUILD)/logs/rebuild-1.2.log; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+rebuild-compare-1.2:
+	status=0; \
 	$(MAKE) rebuild-1.0 || status=1; \
 	$(MAKE) compare-release REFERENCE=$(RELEASE_1_0_BUILD) STAMPS_MAY_DIFFER=1 || status=1; \
 	$(MAKE) rebuild-1.1 || status=1; \
 	$(MAKE) compare-release REFERENCE=$(RELEASE_1_1_BUILD) COMPARED="refit_slice_8533 bvh_refit_8533" \
 	  STAMPS_MAY_DIFFER=1 || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
 
 own-checks-8533b:
