@@ -95,7 +95,7 @@ bench-slice-replay-fault: $(BENCH_DIR)/slice/Vrefit_slice_tb
 	@grep -m 1 'crossbar arrival stood' $(BENCH_DIR)/slice/fault/test_pending_replay_wait_limit_3.log
 
 # ---------------------------------------------------------------------------
-# The same runs in the team simulator, whose command tools/ gives
+# The same runs in the team's simulator, named in tools/
 # ---------------------------------------------------------------------------
 bench-top-fourstate:
 	@mkdir -p $(BENCH_DIR)

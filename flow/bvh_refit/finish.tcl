@@ -122,7 +122,7 @@ puts $summary [format "router markers %d" [regexp -all -line {^violation type} [
 close $markers
 
 # ---------------------------------------------------------------------------
-# Next stepping: slew at 110 ps and hold at 10 ps of uncertainty
+# Next stepping: 110 ps slew and 10 ps hold uncertainty
 # ---------------------------------------------------------------------------
 # Constraints change in this session alone, after everything is written.
 foreach mode {func shift} {
