@@ -79,4 +79,9 @@ Run  Level              Commit    Stage           WNS ps  TNS ps  Hold   Overflo
 53   bvh_refit_8533b    319231a   metal change    \-      \-      \-     \-        0       59.0    ``revision_b_run45.rst`` (frozen, equiv)
 54   bvh_refit_8533b    3eb01d0   LVS             \-      \-      \-     3         \-      59.0    ``revision_b_run45.rst`` (fill under the straps, PASS)
 55   bvh_refit_8533b    3eb01d0   metal sign-off  +33.2   0       +10.1  3         0       59.0    ``revision_b_run45.rst`` (OPEN: goal, 1 slew)
+56   refit_slice_8533b  591e866   sign-off        +31.1   0       +8.4   1         0       66.6    ``release_signoff_run56.rst`` (clean checkout, PASS)
+57   bvh_refit_8533b    591e866   sign-off        +33.2   0       +10.1  3         0       59.0    ``release_signoff_run56.rst`` (clean checkout, OPEN: goal, 1 slew)
+58   bvh_refit_8533b    591e866   metal sign-off  +33.2   0       +10.1  3         0       59.0    ``release_signoff_run56.rst`` (clean checkout, OPEN: goal, 1 slew)
+59   refit_slice_8533b  591e866   release         +31.1   0       +8.4   1         0       66.6    ``release_signoff_run56.rst`` (``--release``, PASS)
+60   bvh_refit_8533b    591e866   metal release   +33.2   0       +10.1  3         0       59.0    ``release_signoff_run56.rst`` (``--release``, FAIL: goal, 1 slew)
 ===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================

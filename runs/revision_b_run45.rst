@@ -10,8 +10,9 @@ These runs built revision B of the LPDDR5X-8533 grade, which adds spare
 cells to both levels and takes the grade top's clock and routing misses at
 their cause, and made the first metal-only change on its top. They ran on
 the working build with the flow pinned to 8 threads (4 for the slice and
-the checks). Revision B is not yet signed off, and release 1.2 has not been
-made: its clean-checkout ``make signoff RELEASE=1.2`` has not been run.
+the checks). At the time of these runs release 1.2 had not been made; its
+clean-checkout ``make signoff RELEASE=1.2`` followed at commit 591e866
+(Runs 56 to 60: Clean-Checkout Sign-off of Release 1.2).
 
 Flat timing of the grade
 ------------------------
