@@ -520,7 +520,7 @@ named are listed in the runs index.
      - ``make erratum-bench``: the twelve runs of the top bench on the
        patched copy pass, and the same bench fails on the unpatched RTL on
        the new checks alone. The bench on the changed netlist in the metal
-       configuration's gate simulation (runs 53 and 55). ``make erratum-test``
+       configuration's gate simulation (runs 53, 55 and 58). ``make erratum-test``
        and its netlist targets (DR-16).
    * - DR-16
      - STOP with ACK in one write after the stream has been quiet gives
@@ -543,7 +543,7 @@ named are listed in the runs index.
        on the unpatched RTL on the six ACKs while idle (12 error lines).
        ``make erratum-test-netlist`` passes on the changed netlist and
        ``make erratum-test-netlist-fault`` fails it on revision B's
-       netlist (runs 53 and 55).
+       netlist (runs 53, 55 and 58).
    * - DR-17
      - Spare flip-flops on the nearest leaf can sit behind one of the four
        ``core_clk`` gates of the register block or on ``lite_clk``. A spare
@@ -557,8 +557,9 @@ named are listed in the runs index.
        the tree's slew.
      - ``make FLOW_GRADE=8533b spare-clocks-slice spare-clocks-top`` and
        their fault targets, which plant a spare behind a clock gate, one
-       cut from its chain and one without a domain in its name (on the layouts of runs 47 and 51).
-       The clock slew check on both levels of revision B (runs 47 and 51).
+       cut from its chain and one without a domain in its name (on the layouts of runs 47 and 51,
+       and again in the clean-checkout run of runs 56 and 57).
+       The clock slew check on both levels of revision B (runs 47, 51, 56 and 57).
    * - DR-18
      - A pitch set by an x1 cell's full reach at 110 ps leaves no margin.
        The branch to a spare adds to a loaded net, sign-off's extraction
@@ -571,7 +572,7 @@ named are listed in the runs index.
        section 18.1).
      - ``make FLOW_GRADE=8533b spare-reach`` (AOI21x1, 15.9 to 16.2 um, a
        pitch of 13 um). Slack and electrical of the metal configuration,
-       which judge the changed nets (runs 53 and 55).
+       which judge the changed nets (runs 53, 55 and 58).
    * - DR-19
      - Spare flip-flops on no chain contradict full scan. The chain check
        fails on scan flip-flops on no chain, and a plain spare that a fix
@@ -583,7 +584,7 @@ named are listed in the runs index.
      - The chain rule of ``make FLOW_GRADE=8533b spare-clocks-slice
        spare-clocks-top``, and ``make FLOW_GRADE=8533b scan-shift-slice
        scan-shift-top``, which flush every chain with the spares on it
-       (on the layouts of runs 47 and 51).
+       (on the layouts of runs 47 and 51, and in the clean-checkout run of runs 56 and 57).
    * - R6-1
      - START does not clear ERR_NODE, while the plan said that START
        cleared both ERR_CODE and ERR_NODE.
@@ -601,7 +602,7 @@ named are listed in the runs index.
      - The reference is the patched RTL synthesized again (``make
        synth-metal``).
      - ``make equivalence-metal`` and sign-off's equiv of the metal
-       configuration (runs 53 and 55).
+       configuration (runs 53, 55 and 58).
    * - R6-3
      - Spares raise the slice's starting utilization by about half a point,
        which the plan did not state.
@@ -609,7 +610,8 @@ named are listed in the runs index.
      - Utilization is stated with and without spares (Specification,
        section 18.1).
      - The targets check's utilization lines with and without spares
-       (``make FLOW_GRADE=8533b targets-slice targets-top``, on the layouts of runs 47 and 51).
+       (``make FLOW_GRADE=8533b targets-slice targets-top``, on the layouts of runs 47 and 51, and in the
+       clean-checkout run of runs 56 and 57).
    * - R6-4
      - ``irq_done`` follows STATUS two core cycles later, so a test that
        reads it at the write's response could judge the old value.

@@ -495,6 +495,19 @@ the same files as release 1.0. The grade's slice passes its whole sign-off
 (run 43), and the grade's top every check of its whole sign-off but the
 same throughput goal (run 44).
 
+Release 1.2 is commit 591e866. It adds revision B of the grade, with spare
+cells in both levels, and the metal change on revision B's top, as two
+more revisions (section 14). One ``make signoff RELEASE=1.2`` from a clean
+checkout judged them and rebuilt the six configurations of releases 1.0
+and 1.1 with the same files as their builds. Revision B's slice passes its
+whole sign-off (run 56). Revision B's top (run 57) and the metal change
+(run 58) pass every check of their whole sign-off but the same throughput
+goal and one pin over the 110 ps transition limit at SS, the load of the
+port net ``leaf_data[0]`` at 111.8 ps. Its net runs about 95 um up the middle
+channel from the south pin, with no row for a buffer (Specification,
+section 18.3), and the pin is judged with the input driver that the
+constraints assume.
+
 The following items are open for the hand-off:
 
 1. The views of ``shift`` barely differ from those of ``func``. The timing

@@ -1502,17 +1502,19 @@ so that they share M5 and M7 (section 18.3).
 
 The figures of revision B are listed in the following table, from the
 whole sign-off of the slice (run 47) and of the top (run 51), and the
-project's own checks on the same layouts. Revision B is not signed off at
-the top: run 51 failed on one pin over the data transition limit and on
-n-wells cut at the band's rail straps. The layout after it mends the wells
-with fill under the straps, and its LVS passed (run 54), but its whole
-sign-off is still to be run.
+project's own checks on the same layouts. Run 51 failed on one pin over
+the data transition limit and on n-wells cut at the band's rail straps.
+The layout after it mends the wells with fill under the straps, and its
+LVS passed (run 54). The clean-checkout run of release 1.2 judged the
+same layouts again with the same figures: the slice passes (run 56), and
+the top is open on the throughput goal and the one pin over the limit
+(run 57), so revision B is not signed off at the top.
 
 =================================  ==============================  ==============================
 Target                             Slice                           Top
 =================================  ==============================  ==============================
-Verdict                            SIGNOFF PASS, signed off        SIGNOFF FAIL: one slew, wells
-                                   (run 47)                        (run 51); not signed off
+Verdict                            SIGNOFF PASS, signed off        SIGNOFF OPEN: goal, one slew
+                                   (runs 47, 56)                   (run 57); not signed off
 Setup at SS, 0.9375 ns             +31.1 ps                        +33.2 ps
 Hold at FF, 10 ps uncertainty      +8.4 ps                         +10.1 ps
 Nets over 110 ps                   none                            one pin, 111.8 ps at SS
@@ -1613,4 +1615,36 @@ revision B fail.
 The metal configuration's whole sign-off (run 55) passes 28 checks and is
 open on the throughput goal and on the one pin over 110 ps that revision B
 holds (section 18.3), which the change keeps. It is therefore not signed
-off.
+off. The clean-checkout run of release 1.2 judged the same layout again,
+with the same verdict and figures (run 58), and its own checks of the
+change passed.
+
+20 Release 1.2
+==============
+
+Release 1.2 is commit 591e866. One ``make signoff RELEASE=1.2`` from a
+clean checkout of that commit built both levels of revision B from
+synthesis to GDS with the same files as the working build of runs 47 and
+54, judged them (runs 56 and 57) with the project's own checks and flat
+timing, made the metal change on revision B's top and judged it (run 58)
+with its own checks, rebuilt the six configurations of releases 1.0 and
+1.1 with the same files as their builds, and gathered the hand-off of
+every revision. The verdicts of the nine configurations are listed in the
+following table.
+
+=================  ===================  ===================  ===================  ===================  ===================
+Level              Base                 Next stepping        LPDDR5X-8533 grade   Revision B           Revision B, metal
+                                                                                                       change
+=================  ===================  ===================  ===================  ===================  ===================
+``refit_slice``    SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS         SIGNOFF PASS         not changed
+                   (run 20), signed     (run 22), signed     (run 43), signed     (run 56), signed
+                   off                  off                  off                  off
+``bvh_refit``      SIGNOFF OPEN         SIGNOFF OPEN         SIGNOFF OPEN         SIGNOFF OPEN         SIGNOFF OPEN
+                   (run 21)             (run 23)             (run 44)             (run 57)             (run 58)
+=================  ===================  ===================  ===================  ===================  ===================
+
+The top is not signed off in any configuration, because the unit's
+throughput of 1.433 cycles a triangle misses the goal of about 0.7
+(section 7). Revision B's top and its metal change also hold one pin at
+111.8 ps against the 110 ps transition limit at SS (section 18.3). The
+Release 1.2 Notes list what is delivered and what stays open.
