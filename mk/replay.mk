@@ -7,6 +7,7 @@ REPLAY_FILES   := rtl/lib/refit_pkg.sv $(filter-out rtl/lib/refit_pkg.sv,$(sort 
                   tests/replay/replay_order_tb.sv
 REPLAY_SWAPPED := $(REPLAY_BUILD)/swapped/node_update.sv
 REPLAY_NO_HOLD := $(REPLAY_BUILD)/no_hold/node_update.sv
+REPLAY_HOLDS   := $(REPLAY_BUILD)/replay_holds/node_update.sv
 
 # the specification's wait, less one cycle
 REPLAY_SHORT_LIMIT := 7
@@ -28,18 +29,22 @@ replay-order:
 	@$(call replay_run,good,$(REPLAY_FILES),); \
 	[ $$run -eq 0 ] && grep -q '^REPLAY PASS$$' $(REPLAY_BUILD)/good.log
 
-# Three planted faults, each of which the test must fail: a crossbar
+# Four planted faults, each of which the test must fail: a crossbar
 # arrival put ahead of a replay in a copy of the node update, a copy whose
-# merge stage holds nothing back behind an arrival with an error, and a
+# merge stage holds nothing back behind an arrival with an error, a copy
+# whose merge stage holds back the operation behind a replay too, and a
 # wait limit one cycle short of the specification's.
 replay-order-fault:
-	@mkdir -p $(dir $(REPLAY_SWAPPED)) $(dir $(REPLAY_NO_HOLD))
+	@mkdir -p $(dir $(REPLAY_SWAPPED)) $(dir $(REPLAY_NO_HOLD)) $(dir $(REPLAY_HOLDS))
 	@sed 's/^\( *assign take_replay *= .*completion_room\);$$/\1 \&\& !(arrival_in_valid \&\& record_room);/' \
 	  rtl/slice/node_update.sv > $(REPLAY_SWAPPED)
 	@[ $$(diff rtl/slice/node_update.sv $(REPLAY_SWAPPED) | grep -c '^<') -eq 1 ] || { echo "fault not planted"; exit 1; }
 	@sed '/^ *assign slot_free *=/s/merge_op_q != OP_REPLAY);$$/merge_op_q != OP_REPLAY \&\& !arrival_error);/' \
 	  rtl/slice/node_update.sv > $(REPLAY_NO_HOLD)
 	@[ $$(diff rtl/slice/node_update.sv $(REPLAY_NO_HOLD) | grep -c '^<') -eq 1 ] || { echo "fault not planted"; exit 1; }
+	@sed '/^ *assign slot_free *=/s/merge_op_q != OP_REPLAY);$$/1'\''b1);/' \
+	  rtl/slice/node_update.sv > $(REPLAY_HOLDS)
+	@[ $$(diff rtl/slice/node_update.sv $(REPLAY_HOLDS) | grep -c '^<') -eq 1 ] || { echo "fault not planted"; exit 1; }
 	@status=0; \
 	$(call replay_run,swapped,$(subst rtl/slice/node_update.sv,$(REPLAY_SWAPPED),$(REPLAY_FILES)),); \
 	{ [ $$run -ne 0 ] && grep -q '^REPLAY FAIL$$' $(REPLAY_BUILD)/swapped.log \
@@ -48,6 +53,10 @@ replay-order-fault:
 	{ [ $$run -ne 0 ] && grep -q '^REPLAY FAIL$$' $(REPLAY_BUILD)/no_hold.log \
 	  && grep -q 'waited 0 cycles behind an arrival with error 2' $(REPLAY_BUILD)/no_hold.log; } \
 	  || { echo "not caught: no hold behind an error"; status=1; }; \
+	$(call replay_run,replay_holds,$(subst rtl/slice/node_update.sv,$(REPLAY_HOLDS),$(REPLAY_FILES)),); \
+	{ [ $$run -ne 0 ] && grep -q '^REPLAY FAIL$$' $(REPLAY_BUILD)/replay_holds.log \
+	  && grep -q 'waited 1 cycles behind a replay in the merge stage' $(REPLAY_BUILD)/replay_holds.log; } \
+	  || { echo "not caught: hold behind a replay"; status=1; }; \
 	$(call replay_run,short_limit,$(REPLAY_FILES),+wait_limit=$(REPLAY_SHORT_LIMIT)); \
 	{ [ $$run -ne 0 ] && grep -q '^REPLAY FAIL$$' $(REPLAY_BUILD)/short_limit.log \
 	  && grep -q 'replays, limit $(REPLAY_SHORT_LIMIT) ' $(REPLAY_BUILD)/short_limit.log; } || { echo "not caught: short limit"; status=1; }; \

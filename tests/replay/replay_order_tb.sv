@@ -20,6 +20,9 @@ module replay_order_tb;
   localparam int          STREAM_NODES = 64;
   localparam int          STREAM_BASE  = 'h40;
   localparam int          STREAM_SLOTS = 3;
+  localparam int          GAP_DELAYS   = 5;
+  localparam int          GAP_NODES    = 4 + GAP_DELAYS;
+  localparam int          GAP_BASE     = 'h20;
   localparam logic [11:0] PASS_TAG     = 12'd1;
 
   // ==========================================================================
@@ -204,11 +207,15 @@ module replay_order_tb;
   bit     replay_before  = 1'b0;
   bit     counting       = 1'b0;
   int     replays_seen   = 0;
+  longint replay_at      = -8;
 
   always @(posedge clk) begin
     automatic bit replay_now = rst_n && dut.u_node_update.arrival_valid_q === 1'b1
                             && dut.u_node_update.arrival_op_q == REPLAY;
-    if (replay_now) replays_seen++;
+    if (replay_now) begin
+      replays_seen++;
+      replay_at = cycle;
+    end
 
     // Every operation but a replay or a topology write holds the merge
     // stage against a load three cycles behind it.
@@ -374,6 +381,54 @@ module replay_order_tb;
     if (found == 0) fail("no arrival reached the head three cycles behind another");
   endtask
 
+  // A replay in the merge stage holds back nothing, so an arrival that
+  // reaches the head three cycles after a replay entered is taken at once.
+  // Each replay here is the only pending one and gets its completion room
+  // from a single credit given back, and the arrival follows that credit
+  // after a delay that moves its head across the replay.
+  task automatic replay_gap_case();
+    int found = 0;
+    int node  = 4;
+
+    // two completions leave on the credits and two fill the completion queue
+    completion_flowing = 1'b0;
+    for (int k = 0; k < node; k++) inbound_queue.push_back(arrival(GAP_BASE + k, 0));
+    settle();
+
+    for (int delay = 2; delay < 2 + GAP_DELAYS; delay++) begin
+      logic [212:0] behind;
+      wait_t        behind_wait;
+      int           replays_before;
+      inbound_queue.push_back(arrival(GAP_BASE + node, 0));
+      node++;
+      settle();
+      if (pending_count() != 1 || dut.u_node_update.completion_room !== 1'b0)
+        fail($sformatf("delay %0d: %0d pending completions and completion queue room %b, expected 1 and 0",
+                       delay, pending_count(), dut.u_node_update.completion_room));
+      behind = arrival(STREAM_BASE + next_stream / STREAM_SLOTS, next_stream % STREAM_SLOTS);
+      next_stream++;
+      replays_before = replays_seen;
+      @(negedge clk);
+      completion_release = 1;
+      repeat (delay) @(negedge clk);
+      inbound_queue.push_back(behind);
+      settle();
+      if (replays_seen != replays_before + 1)
+        fail($sformatf("delay %0d: %0d replays of one pending completion", delay, replays_seen - replays_before));
+      behind_wait = wait_of(behind);
+      if (behind_wait.head != replay_at + 2) continue;
+      found++;
+      $display("STALL behind a replay: the next one at the head 3 cycles after it entered waited %0d of 0 cycles",
+               behind_wait.taken - behind_wait.head);
+      if (behind_wait.taken != behind_wait.head)
+        fail($sformatf("arrival waited %0d cycles behind a replay in the merge stage, expected 0",
+                       behind_wait.taken - behind_wait.head));
+    end
+    if (found == 0) fail("no arrival reached the head three cycles behind a replay");
+    completion_flowing = 1'b1;
+    settle();
+  endtask
+
   initial begin
     void'($value$plusargs("wait_limit=%d", wait_limit));
     $display("replay order: wait limit %0d cycles and 2 a completion sent", wait_limit);
@@ -384,6 +439,7 @@ module replay_order_tb;
 
     for (int k = 0; k < HELD_NODES; k++) load_topology(HELD_BASE + k, 1, 'h300 + k);
     for (int k = 0; k < STREAM_NODES; k++) load_topology(STREAM_BASE + k, 4, 'h340 + k);
+    for (int k = 0; k < GAP_NODES; k++) load_topology(GAP_BASE + k, 1, 'h380 + k);
     @(negedge clk);
     cfg_pass_tag = PASS_TAG;
     repeat (4) @(negedge clk);
@@ -403,15 +459,18 @@ module replay_order_tb;
     run_round(4, 0, 1'b1, 0);
     stall_case(1'b0);
     stall_case(1'b1);
+    replay_gap_case();
 
     // every completion sent once, with nothing left pending
     repeat (64) @(posedge clk);
-    for (int k = 0; k < HELD_NODES; k++)
-      if (!completions_of.exists(HELD_BASE + k) || completions_of[HELD_BASE + k] != 1)
-        fail($sformatf("entry %h: %0d completions sent", HELD_BASE + k,
-                       completions_of.exists(HELD_BASE + k) ? completions_of[HELD_BASE + k] : 0));
-    if (completions_of.size() != HELD_NODES)
-      fail($sformatf("%0d entries completed, expected %0d", completions_of.size(), HELD_NODES));
+    for (int k = 0; k < HELD_NODES + GAP_NODES; k++) begin
+      automatic int entry = k < HELD_NODES ? HELD_BASE + k : GAP_BASE + k - HELD_NODES;
+      if (!completions_of.exists(entry) || completions_of[entry] != 1)
+        fail($sformatf("entry %h: %0d completions sent", entry,
+                       completions_of.exists(entry) ? completions_of[entry] : 0));
+    end
+    if (completions_of.size() != HELD_NODES + GAP_NODES)
+      fail($sformatf("%0d entries completed, expected %0d", completions_of.size(), HELD_NODES + GAP_NODES));
     foreach (errors_wanted[entry])
       if (errors_wanted[entry] != 0) fail($sformatf("error 2 at entry %h not reported", entry));
     if (pending_count() != 0 || stat_idle !== 1'b1)
