@@ -339,13 +339,13 @@ timing-top-eco: $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.gds $(ECO_SLICE_VIEWS)
 # The own checks run whatever the verdict, and either failing fails.
 signoff-slice-eco: $(SLICE_ECO)/6_final.def $(SLICE_ECO)/6_final.gds $(ECO_SLICE_VIEWS)
 	status=0; \
-	signoff run signoff/refit_slice_eco.toml -j $(THREADS) --out $(BUILD)/signoff-slice-eco || status=$$?; \
+	signoff run signoff/refit_slice_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-slice-eco || status=$$?; \
 	$(MAKE) eco-checks-slice eco-equivalence-slice || status=1; \
 	exit $$status
 
 signoff-top-eco: $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.gds $(ECO_SLICE_VIEWS)
 	status=0; \
-	signoff run signoff/bvh_refit_eco.toml -j $(THREADS) --out $(BUILD)/signoff-top-eco || status=$$?; \
+	signoff run signoff/bvh_refit_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff-top-eco || status=$$?; \
 	$(MAKE) eco-checks-top eco-equivalence-top flat-timing-eco scan-shift-top-eco || status=1; \
 	exit $$status
 
