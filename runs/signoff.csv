@@ -1,19 +1,19 @@
 name,figure,value
 bvh_refit,bench_cycles_per_triangle,1.433
 bvh_refit,bench_gather_hit_pct,85.03
-bvh_refit,cell_area_um2,9228.27
+bvh_refit,cell_area_um2,9362.58
 bvh_refit,core_area_um2,83641.6
 bvh_refit,die_area_um2,190759
 bvh_refit,excepted_endpoints,24
 bvh_refit,exceptions,6
-bvh_refit,hold_slack_ns,0.005593
+bvh_refit,hold_slack_ns,0.0077
 bvh_refit,max_delays_ns,1
 bvh_refit,period_ns,1
-bvh_refit,power_mw,252.805
-bvh_refit,setup_slack_ns,0.02221
-bvh_refit,synth_cells,26110
-bvh_refit,timed_endpoints,51094
-bvh_refit,wire_length_um,1.84051e+06
+bvh_refit,power_mw,252.486
+bvh_refit,setup_slack_ns,0.03814
+bvh_refit,synth_cells,25909
+bvh_refit,timed_endpoints,51098
+bvh_refit,wire_length_um,1.83731e+06
 bvh_refit_8533,bench_cycles_per_triangle,1.433
 bvh_refit_8533,bench_gather_hit_pct,85.03
 bvh_refit_8533,cell_area_um2,10635.2
