@@ -33,13 +33,16 @@ set port_groups {
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
-# Global routes overflowed where the band's long wires cross the M7 straps
-# at the hub, since each rail's via stack there takes M4 and M6 tracks.
-# Stacks stand on every second rail of a net at each strap, which leaves
-# each rail a strap every 43.2 um. Every fourth rail over the hub cleared
-# nearly all of the overflow but raised the static drop there to 4.8%
-# (run 38).
-set band_stack_step 2
+# Global routes overflowed beside the band's M7 straps over the hub, where
+# each via stack from a rail takes M4 and M6 tracks from the band's long
+# wires. Every rail keeps its first cut at each strap, the rails of a net
+# are joined under the strap by an M3 strap as wide as the stacks, and the
+# stacks above M3 stand on every sixth rail. Each rail then meets every
+# strap. With stacks on every second rail and no M3 strap, the hub's rails
+# met every second strap and the top's static drop at the hub reached
+# 3.52% VDD and 2.48% VSS (run 77).
+set band_rail_strap_width 0.496
+set band_stack_step       6
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -24,18 +24,6 @@ set spare_pitch 13.0
 set clock_buffer_distance 50
 
 # ---------------------------------------------------------------------------
-# Power grid
-# ---------------------------------------------------------------------------
-# Global routes overflowed beside the band's M7 straps over the hub, where
-# each via stack from a rail takes M4 and M6 tracks from the band's long
-# wires. Every rail keeps its first cut at each strap, the rails of a net
-# are joined under the strap by an M3 strap as wide as the stacks, and the
-# stacks above M3 stand on every sixth rail. Each rail then meets every
-# strap, where the grade's rails met every second one.
-set band_rail_strap_width 0.496
-set band_stack_step       6
-
-# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 # The leaf stream's port nets run about 95 um up the middle channel with no
