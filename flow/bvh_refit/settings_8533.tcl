@@ -65,6 +65,13 @@ set slice_pin_inset 1.08
 # found (run 38).
 set repair_extraction signoff
 
+# The wires of the repair's own buffers are routed after it and can detour
+# round the hub. Two of them read 115 and 123 ps at SS in sign-off's
+# electrical check on revision B's first routed top, and a hold buffer and
+# a repeater 111.4 and 110.7 ps on the grade's with the band's M3 straps
+# (run 79). The routed layout is extracted and repaired once more.
+set repair_rounds 2
+
 # ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------

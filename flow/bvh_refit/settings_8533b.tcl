@@ -35,9 +35,3 @@ set clock_buffer_distance 50
 # M5 and M7. The box is the channel between slices 2 and 3 (um).
 set channel_box            {562.086 0.0 571.968 93.15}
 set channel_m5_adjustment  0.5
-
-# The wires of the repair's own buffers are routed after it, and on the
-# first routed layout of this revision two of them at the hub read 115 and
-# 123 ps at SS in sign-off's electrical check. The routed layout is
-# extracted and repaired once more.
-set repair_rounds 2
