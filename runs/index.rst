@@ -99,4 +99,11 @@ Run  Level              Commit    Stage           WNS ps  TNS ps  Hold   Overflo
 73   bvh_refit_8533     c74a085   slack, slew     +17.1   0       +10.1  38        \-      58.5    ``top_m7_grid_run61.rst`` (pass)
 74   bvh_refit_8533b    c74a085   metal sign-off  +27.0   0       +10.1  3         0       59.2    ``top_m7_grid_run61.rst`` (OPEN: goal, 1 slew)
 75   bvh_refit          c74a085   record          \-      \-      \-     \-        \-      \-      ``top_m7_grid_run61.rst`` (excepted endpoints renewed)
+76   bvh_refit          25c1f8a   sign-off        +38.1   0       +7.7   101       0       57.6    ``top_whole_signoff_run76.rst`` (OPEN: goal)
+77   bvh_refit_8533     25c1f8a   sign-off        +17.1   0       +10.1  38        0       58.5    ``top_whole_signoff_run76.rst`` (FAIL: ir 3.52%)
+78   bvh_refit_eco      8b02e81   sign-off        \-      \-      \-     \-        \-      57.6    ``top_whole_signoff_run76.rst`` (stopped after 25 minutes)
+79   bvh_refit_8533     0e38f3d   ir, slew        +19.6   0       +10.0  1         \-      58.3    ``top_whole_signoff_run76.rst`` (M3 straps; ir 1.71%, 3 pins over 110 ps)
+80   bvh_refit_8533     0e38f3d   sign-off        \-      \-      \-     1         \-      58.3    ``top_whole_signoff_run76.rst`` (stopped after 27 minutes)
+81   bvh_refit_8533b    85ca48b   GDS             \-      \-      \-     3         0       59.2    ``top_whole_signoff_run76.rst`` (rebuilt twice, equal byte for byte)
+82   bvh_refit_8533     85ca48b   sign-off        +19.6   0       +10.0  1         0       58.3    ``top_whole_signoff_run76.rst`` (OPEN: goal, 3 slews)
 ===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================
