@@ -1041,7 +1041,12 @@ wide, then carry its current up to 10.8 um to the next strap of the net.
 The grade's configurations keep the middle channel free of straps and give
 each slice straps of its own over its supply pins, which the floorplan
 estimate of ``make grid-drop-top`` puts at 0.76% VDD and 0.71% VSS at the
-grade's slices (``runs/top_m7_grid_run61.rst``).
+grade's slices (``runs/top_m7_grid_run61.rst``). Without straps in the
+channel, the grade's band with stacks on every second rail dropped 3.52%
+VDD and 2.48% VSS over the hub and the leaf port's registers beside the
+middle channel (run 77). The grade therefore takes revision B's band grid,
+whose M3 straps join every rail to every strap (section 18.2), and reads
+1.66% VDD and 1.71% VSS at the top (run 82).
 
 The slice's power comes from the activity of its bench workload. The SRAM
 power rests on the estimates of 6 mW for a 256x128, 4 mW for a 256x64 and
@@ -1354,12 +1359,15 @@ LPDDR5X-8533 Grade of Both Levels).
    box of 64 x 16 um over the mouth of the middle channel, where the south
    pins' wires arrive. The channel has no rows, so those wires run unbuffered
    for about 94 um, and the capture stands at the first row they reach.
-3. The band's M7 straps take via stacks from every second rail of a net,
-   the rails kept shifting from strap to strap, so that each rail meets a
-   strap every 43.2 um. Each stack takes M4 and M6 tracks from the band's
-   long wires, and nearly every overflowing edge of the global route lay
-   beside a strap. Every fourth rail over the hub cleared nearly all of the
-   overflow, but raised the static drop there over the top's 2%.
+3. The band's grid is that of revision B (section 18.2): the rails of a
+   net are joined under each band M7 strap by an M3 strap, and the stacks
+   above M3 stand on every sixth rail, so that every rail meets every
+   strap. Each stack takes M4 and M6 tracks from the band's long wires, and
+   nearly every overflowing edge of the global route lay beside a strap.
+   Stacks on every fourth rail over the hub cleared nearly all of the
+   overflow but raised the static drop there over the top's 2% (run 38),
+   and on the grid up to M7 stacks on every second rail, without the M3
+   straps, left 3.52% VDD and 2.48% VSS at the hub (run 77).
 
 SLVT cells take part in one pass of setup repair that only swaps threshold
 voltages, at global route and on the extracted layout, and are barred from
@@ -1416,7 +1424,9 @@ overflow, which detailed routing clears with no marker. The grade asks
 for none, and the miss stands in ``signoff/pending``: nearly every
 overflowing edge lies beside one of the band's M7 straps over the hub, and
 the least overflow reached, 14 tracks with the via stacks on every fourth
-rail there, failed the top's 2% of static drop (runs 37 and 38).
+rail there, failed the top's 2% of static drop (runs 37 and 38). On the
+grid up to M7 with revision B's band grid the grade's top starts detailed
+routing with 1 track of overflow (run 79).
 
 17 Release 1.1
 ==============
@@ -1566,7 +1576,8 @@ from the band's long wires. Revision B keeps the first cut of every stack,
 joins the rails of a net under each band strap by an M3 strap 0.496 um wide
 with no cell under it, and keeps the stacks above M3 on every sixth rail,
 shifting by one rail from strap to strap. Every rail still meets every strap
-of its net, where the grade's rails met every second one. The leaf stream's
+of its net, where the grade's rails met every second one, and the grade
+takes the same band grid on the grid up to M7 (section 16.2). The leaf stream's
 port nets run about 95 um up the middle channel with no row for a buffer,
 and half of M5's capacity in the channel is withheld from the global router
 so that they share M5 and M7 (section 18.3).
@@ -1622,7 +1633,10 @@ On the grid that ends on M7 (section 10) the base's M7 straps in the
 channel left one pin at 116.9 ps (run 70), and with the channel free of
 straps one pin reads 113.3 ps (run 72), the load of ``leaf_data[111]``.
 After these four attempts the miss stands in ``signoff/pending`` with this
-figure and cause.
+figure and cause. The grade's top on revision B's band grid has three such
+pins, the loads of ``leaf_data[5]``, ``leaf_data[120]`` and
+``leaf_data[7]`` at 111.4, 110.7 and 110.2 ps (run 79), which stand there
+too.
 
 19 Metal change of revision B
 =============================
