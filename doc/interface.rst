@@ -507,7 +507,7 @@ Code  Cause, counted at its ``clk`` edge              ERROR set       First beat
 3     beat taken while the input holds no other beat  3 edges later   7 edges later
 5     R beat taken                                    2 edges later   6 edges later
 6     B beat taken                                    2 edges later   6 edges later
-7     ``s_axil_bvalid`` rises for the STOP            1 edge earlier  1 edge later
+7     ``s_axil_bvalid`` rises for the STOP            1 edge earlier  3 edges later
 ====  ==============================================  ==============  ===================
 
 Errors 1, 2 and 4 are found inside the unit, at a cycle that depends on the
@@ -530,9 +530,9 @@ writes ACK. The unit then leaves the DISCARD state, which clears
 ``STATUS.DISCARD``, drops no more beats (``leaf_ready`` low), and waits until
 every beat taken before the DISCARD state has reached its slice and all
 earlier reads, writes, arrivals and pending completions have drained. A beat
-taken in the cycle in which ``leaf_ready`` falls is dropped. The unit then
-clears BUSY. Only then is START
-accepted, so that the next pass contains only its own triangles. ERROR stays
+taken in the cycle in which ``leaf_ready`` falls after an ACK in the DISCARD
+state is dropped. The unit then clears BUSY. Only then is START accepted, so
+that the next pass contains only its own triangles. ERROR stays
 set after the drain, because the ACK that started it was taken while the unit
 was busy. It is cleared as section 7.4 gives. A STOP with ACK in one write
 during a pass therefore reads 0x705 in the drain and 0x704 after it.
