@@ -230,8 +230,62 @@ own-checks-fault:
 # ---------------------------------------------------------------------------
 # Skew allowed between the clock pins
 # ---------------------------------------------------------------------------
-# From the endpoint slacks of the top's whole sign-off run.
-.PHONY: clock-pin-skew
+# The slack of every path between core_clk and lite_clk, in both directions,
+# in each delivered configuration of the top, timed from the inputs of its
+# whole sign-off run: the layout, the extraction and the constraints that
+# its timer resolved. The router's timer reads these paths up to 1.0 ps
+# apart from sign-off's timer on the same inputs, so the open timer that
+# sign-off runs times them, and each session must agree with the run's own
+# endpoint slacks. The fault cuts the base's extraction after its first
+# 10,000 nets, and the session must then disagree with the run.
+OPEN_TIMER   := openroad -threads 1 -no_splash -exit
+SKEW_BUILD   := $(BUILD)/checks/clock_pin_skew
+SKEW_CONFIGS := base eco 8533 8533b metal
+SKEW_CORNERS := SS TT FF
+# name, sign-off run, slice views, grade
+skew_base  := $(BUILD)/signoff-top       $(BUILD)/refit_slice/refit_slice
+skew_eco   := $(BUILD)/signoff-top-eco   $(BUILD)/refit_slice_eco/refit_slice
+skew_8533  := $(BUILD)/signoff-top-8533  $(BUILD)/refit_slice_8533/refit_slice 8533
+skew_8533b := $(BUILD)/signoff-top-8533b $(BUILD)/refit_slice_8533b/refit_slice 8533b
+skew_metal := $(BUILD)/signoff-metal     $(BUILD)/refit_slice_8533b/refit_slice 8533b
 
+# $(call skew_session,CONFIG,CORNER,FOLDER,SETTINGS)
+skew_session = SKEW_RUN=$(word 1,$(skew_$(1))) SKEW_SLICE_VIEWS=$(word 2,$(skew_$(1))) \
+	  FLOW_GRADE=$(word 3,$(skew_$(1))) SKEW_CORNER=$(2) SKEW_TSV=$(3)/$(1)_$(2).tsv $(4) \
+	  $(OPEN_TIMER) checks/clock_pin_skew.tcl
+
+.PHONY: clock-pin-skew clock-pin-skew-fault
+
+# The corners of a configuration run side by side; each session's last
+# line is its verdict.
 clock-pin-skew:
-	python3 checks/clock_pin_skew.py $(BUILD)/signoff-top$(GRADE_TAG)
+	@mkdir -p $(SKEW_BUILD)
+	@status=0; \
+	for config in $(SKEW_CONFIGS); do \
+	  $(MAKE) --no-print-directory clock-pin-skew-$$config || status=1; \
+	done; \
+	python3 checks/clock_pin_skew.py $(SKEW_BUILD) $(SKEW_CONFIGS) || status=1; \
+	exit $$status
+
+clock-pin-skew-%: FORCE
+	@mkdir -p $(SKEW_BUILD)
+	@$(if $(skew_$*),,echo "FAIL $*: no such configuration"; exit 1;) \
+	status=0; \
+	$(foreach k,$(SKEW_CORNERS),( $(call skew_session,$*,$(k),$(SKEW_BUILD)) > $(SKEW_BUILD)/$*_$(k).log 2>&1 ) &) \
+	wait; \
+	for corner in $(SKEW_CORNERS); do \
+	  log=$(SKEW_BUILD)/$*_$$corner.log; \
+	  grep -E '^(PASS|FAIL)' $$log | sed 's/^/$* /'; \
+	  case "$$(tail -n 1 $$log)" in PASS*) ;; FAIL*) status=1 ;; \
+	    *) echo "$* FAIL $$corner: no verdict in $$log"; status=1 ;; esac; \
+	done; \
+	exit $$status
+
+clock-pin-skew-fault:
+	@mkdir -p $(SKEW_BUILD)/fault
+	@awk '/^\*D_NET/ { nets++ } nets > 10000 { exit } { print }' $(word 1,$(skew_base))/parasitics/SS.spef \
+	  > $(SKEW_BUILD)/fault/cut.spef
+	@status=0; \
+	$(call fault_step,$(SKEW_BUILD)/fault/cut.log,^FAIL SS: the session does not agree with the run,1,\
+	  $(call skew_session,base,SS,$(SKEW_BUILD)/fault,SKEW_SPEF=$(SKEW_BUILD)/fault/cut.spef)) \
+	exit $$status
