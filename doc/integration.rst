@@ -41,26 +41,33 @@ between the two pins comes out of the margin of those paths. Inside the
 unit the ``lite_clk`` tree is balanced to the core tree at the register
 block. In scan shift the chains on the two pins do not mix.
 
-The skew allowed between the two pins of the base's top, from the signed-off
-slack of the paths between the two clocks (run 69, ``make clock-pin-skew``),
-is listed in the following table. ``lite_clk`` may arrive earlier than
-``clk`` by no more
-than the lesser of the setup slack from ``core_clk`` to ``lite_clk`` and
-the hold slack from ``lite_clk`` to ``core_clk``, and later by no more than
-the lesser of the other two. The slacks are those of each endpoint's worst
-path, so an endpoint whose worst path stays within one clock does not count,
-and the uncertainties above are already taken off.
+The skew allowed between the two pins in each delivered configuration of
+the top is listed in the following table, from the slack of every path
+between the two clocks in both directions at each corner, as the whole
+sign-off run named timed it (``make clock-pin-skew``). ``lite_clk`` may
+arrive earlier than ``clk`` by no more than the lesser of the worst setup
+slack from ``core_clk`` to ``lite_clk`` and the worst hold slack from
+``lite_clk`` to ``core_clk``, and later by no more than the lesser of the
+other two. The uncertainties below are already taken off. Every figure is
+set by hold: the early one by a path from ``lite_clk`` to ``core_clk``, the
+late one by a path from ``core_clk`` to ``lite_clk``. The last row holds
+for every configuration.
 
-======  ==================  ==================  ======================  ======================
-Corner  ``lite_clk`` early  ``lite_clk`` late   Early set by            Late set by
-======  ==================  ==================  ======================  ======================
-SS      40.7 ps             114.3 ps            hold, lite to core      hold, core to lite
-TT      24.7 ps             61.9 ps             hold, lite to core      hold, core to lite
-FF      13.2 ps             36.5 ps             hold, lite to core      hold, core to lite
-======  ==================  ==================  ======================  ======================
+=========================  ===  =============  =============  =============
+Configuration              Run  SS early,      TT early,      FF early,
+                                late (ps)      late (ps)      late (ps)
+=========================  ===  =============  =============  =============
+Base                       76   40.7, 114.3    24.7, 61.9     13.2, 36.5
+Next stepping              83   35.7, 109.3    19.7, 56.9     8.1, 31.6
+LPDDR5X-8533 grade         82   77.7, 72.4     49.9, 38.2     29.1, 22.3
+Revision B                 84   75.3, 68.2     43.9, 33.8     23.3, 16.1
+Revision B, metal change   74   75.3, 68.2     43.9, 33.8     23.3, 16.1
+Every configuration        \-   35.7, 68.2     19.7, 33.8     8.1, 16.1
+=========================  ===  =============  =============  =============
 
-Setup uncertainty is 30 ps in both revisions. Hold uncertainty is 5 ps in
-the base revision and 10 ps in the next stepping. Cells and nets are derated
+Setup uncertainty is 30 ps in every configuration. Hold uncertainty is 5 ps
+in the base and 10 ps in the next stepping, the grade, revision B and its
+metal change. Cells and nets are derated
 by 5% and the SRAMs by 10%. The mean clock arrival at each level's
 registers, from which the port budgets count, is given in section 8.2.
 
@@ -393,9 +400,8 @@ Sum                                           3.0%   1.18% VDD, 1.20% VSS (run 6
 The top's own cells draw 8.9 mW, and each slice counts in the top with the
 40.6 mW of its own run. Nearly all of the top's drop stands at the slices'
 supply pins. The top's power comes from a run without cell delays, so
-glitch power is left out. The next stepping's top has not been judged whole
-on the grid that ends on M7. On the earlier grid its power and drop equalled
-the base's (runs 18 and 19).
+glitch power is left out. The next stepping's top draws 252.5 mW with a
+static drop of 0.94% VDD and 0.94% VSS (run 83), within 0.01% of the base's.
 
 10 Hand-off views
 =================
