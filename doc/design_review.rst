@@ -684,7 +684,8 @@ above.
      - The grid is built to M7 and the supply pins are the M7 straps
        (Specification, section 10; Integration Notes, section 7).
      - Sign-off's routing check, which holds every wire and pin, supply
-       ones included, to M7, on the base's, the grade's and the metal
-       change's tops (runs 76, 82 and 74, ``runs/top_m7_grid_run61.rst``
-       and ``runs/top_whole_signoff_run76.rst``). The next stepping's and
-       revision B's tops were not judged whole on the new layouts.
+       ones included, to M7, on the tops of all five configurations: the
+       base, the next stepping, the grade, revision B and its metal change
+       (runs 76, 83, 82, 84 and 74, ``runs/top_m7_grid_run61.rst``,
+       ``runs/top_whole_signoff_run76.rst`` and
+       ``runs/top_whole_signoff_run83.rst``).

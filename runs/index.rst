@@ -106,4 +106,7 @@ Run  Level              Commit    Stage           WNS ps  TNS ps  Hold   Overflo
 80   bvh_refit_8533     0e38f3d   sign-off        \-      \-      \-     1         \-      58.3    ``top_whole_signoff_run76.rst`` (stopped after 27 minutes)
 81   bvh_refit_8533b    85ca48b   GDS             \-      \-      \-     3         0       59.2    ``top_whole_signoff_run76.rst`` (rebuilt twice, equal byte for byte)
 82   bvh_refit_8533     85ca48b   sign-off        +19.6   0       +10.0  1         0       58.3    ``top_whole_signoff_run76.rst`` (OPEN: goal, 3 slews)
+83   bvh_refit_eco      f80773d   sign-off        +41.1   0       +5.2   \-        0       57.6    ``top_whole_signoff_run83.rst`` (OPEN: goal)
+84   bvh_refit_8533b    1aceac0   sign-off        +27.0   0       +10.1  3         0       59.2    ``top_whole_signoff_run83.rst`` (OPEN: goal, 1 slew)
+85   bvh_refit (all)    1aceac0   clock skew      \-      \-      \-     \-        \-      \-      ``top_whole_signoff_run83.rst`` (every path between the clocks)
 ===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================

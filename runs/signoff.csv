@@ -31,19 +31,19 @@ bvh_refit_8533,timed_endpoints,51098
 bvh_refit_8533,wire_length_um,1.83305e+06
 bvh_refit_8533b,bench_cycles_per_triangle,1.433
 bvh_refit_8533b,bench_gather_hit_pct,85.03
-bvh_refit_8533b,cell_area_um2,12099.4
+bvh_refit_8533b,cell_area_um2,12434.1
 bvh_refit_8533b,core_area_um2,83641.6
 bvh_refit_8533b,die_area_um2,190759
-bvh_refit_8533b,excepted_endpoints,28
+bvh_refit_8533b,excepted_endpoints,24
 bvh_refit_8533b,exceptions,6
-bvh_refit_8533b,hold_slack_ns,0.010089
+bvh_refit_8533b,hold_slack_ns,0.010067
 bvh_refit_8533b,max_delays_ns,0.9375
 bvh_refit_8533b,period_ns,0.9375
-bvh_refit_8533b,power_mw,269.769
-bvh_refit_8533b,setup_slack_ns,0.033153
-bvh_refit_8533b,synth_cells,26669
-bvh_refit_8533b,timed_endpoints,53194
-bvh_refit_8533b,wire_length_um,1.90026e+06
+bvh_refit_8533b,power_mw,270.232
+bvh_refit_8533b,setup_slack_ns,0.026969
+bvh_refit_8533b,synth_cells,26601
+bvh_refit_8533b,timed_endpoints,53198
+bvh_refit_8533b,wire_length_um,1.88739e+06
 bvh_refit_8533b_metal,bench_cycles_per_triangle,1.433
 bvh_refit_8533b_metal,bench_gather_hit_pct,85.03
 bvh_refit_8533b_metal,cell_area_um2,12434.1
@@ -62,20 +62,20 @@ bvh_refit_8533b_metal,timed_endpoints,53198
 bvh_refit_8533b_metal,wire_length_um,1.88743e+06
 bvh_refit_eco,bench_cycles_per_triangle,1.433
 bvh_refit_eco,bench_gather_hit_pct,85.03
-bvh_refit_eco,cell_area_um2,9291.21
+bvh_refit_eco,cell_area_um2,9401.33
 bvh_refit_eco,core_area_um2,83641.6
 bvh_refit_eco,die_area_um2,190759
-bvh_refit_eco,eco_touched_pct,1.50302
-bvh_refit_eco,excepted_endpoints,28
+bvh_refit_eco,eco_touched_pct,0.887698
+bvh_refit_eco,excepted_endpoints,24
 bvh_refit_eco,exceptions,6
-bvh_refit_eco,hold_slack_ns,0.005107
+bvh_refit_eco,hold_slack_ns,0.005158
 bvh_refit_eco,max_delays_ns,1
 bvh_refit_eco,period_ns,1
-bvh_refit_eco,power_mw,252.831
-bvh_refit_eco,setup_slack_ns,0.022425
-bvh_refit_eco,synth_cells,26110
-bvh_refit_eco,timed_endpoints,51094
-bvh_refit_eco,wire_length_um,1.8424e+06
+bvh_refit_eco,power_mw,252.504
+bvh_refit_eco,setup_slack_ns,0.041069
+bvh_refit_eco,synth_cells,25909
+bvh_refit_eco,timed_endpoints,51098
+bvh_refit_eco,wire_length_um,1.83759e+06
 refit_slice,bench_cycles_per_triangle,3.422
 refit_slice,bench_gather_hit_pct,85.03
 refit_slice,cell_area_um2,6054.68
