@@ -34,6 +34,15 @@ if {[info exists channel_port_layers]} {
     $channel_port_layers]
   puts "channel ports: [llength $held] nets held to $channel_port_layers"
 }
+if {[info exists channel_port_spacing]} {
+  create_ndr -name channel_port_ndr -spacing $channel_port_spacing
+  set spaced 0
+  foreach port [get_ports $channel_ports] {
+    assign_ndr -ndr channel_port_ndr -net [get_full_name $port]
+    incr spaced
+  }
+  puts "channel ports: $spaced nets spaced at $channel_port_spacing"
+}
 if {[info exists channel_m5_adjustment]} {
   set_global_routing_region_adjustment $channel_box -layer M5 -adjustment $channel_m5_adjustment
 }

@@ -54,6 +54,15 @@ set band_stack_step       6
 set channel_ports       {leaf_* irq_done}
 set channel_port_layers M5-M7
 
+# Of the 20 fF of such a net, 17 fF coupled to its neighbours on the bus,
+# which lay at the least spacing, and the port's BUFx4 driving cell set the
+# slew into that load: halving the wire's resistance moved its load's slew
+# from 111.4 to 109.7 ps, a quarter less capacitance to 86.2 ps (run 82's
+# extraction, timed again). The nets are kept a track apart on M5 to M7 by
+# a non-default spacing (um), which left leaf_data[5] 10.5 fF, 7.1 of it
+# coupled, and every channel port load under 110 ps at SS (run 86).
+set channel_port_spacing {M5 0.072 M6 0.096 M7 0.096}
+
 # M7 straps in the middle channel take tracks from those nets, and join
 # no slice, so the grade's straps stand over the slices alone. A slice's
 # supply pins start this far in from its edges (um).

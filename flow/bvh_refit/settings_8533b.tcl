@@ -35,3 +35,7 @@ set clock_buffer_distance 50
 # M5 and M7. The box is the channel between slices 2 and 3 (um).
 set channel_box            {562.086 0.0 571.968 93.15}
 set channel_m5_adjustment  0.5
+
+# Revision B and its metal change keep the layout of runs 72 and 74, laid
+# out before the grade's channel port nets were spaced apart.
+unset channel_port_spacing
