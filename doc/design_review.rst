@@ -686,6 +686,7 @@ above.
      - Sign-off's routing check, which holds every wire and pin, supply
        ones included, to M7, on the tops of all five configurations: the
        base, the next stepping, the grade, revision B and its metal change
-       (runs 76, 83, 82, 84 and 74, ``runs/top_m7_grid_run61.rst``,
-       ``runs/top_whole_signoff_run76.rst`` and
-       ``runs/top_whole_signoff_run83.rst``).
+       (runs 76, 83, 86, 84 and 74, ``runs/top_m7_grid_run61.rst``,
+       ``runs/top_whole_signoff_run76.rst``,
+       ``runs/top_whole_signoff_run83.rst`` and
+       ``runs/grade_channel_spacing_run86.rst``).

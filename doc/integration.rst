@@ -59,7 +59,7 @@ Configuration              Run  SS early,      TT early,      FF early,
 =========================  ===  =============  =============  =============
 Base                       76   40.7, 114.3    24.7, 61.9     13.2, 36.5
 Next stepping              83   35.7, 109.3    19.7, 56.9     8.1, 31.6
-LPDDR5X-8533 grade         82   77.7, 72.4     49.9, 38.2     29.1, 22.3
+LPDDR5X-8533 grade         86   80.3, 74.2     52.4, 39.0     32.6, 21.8
 Revision B                 84   75.3, 68.2     43.9, 33.8     23.3, 16.1
 Revision B, metal change   74   75.3, 68.2     43.9, 33.8     23.3, 16.1
 Every configuration        \-   35.7, 68.2     19.7, 33.8     8.1, 16.1

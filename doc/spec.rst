@@ -1046,7 +1046,7 @@ channel, the grade's band with stacks on every second rail dropped 3.52%
 VDD and 2.48% VSS over the hub and the leaf port's registers beside the
 middle channel (run 77). The grade therefore takes revision B's band grid,
 whose M3 straps join every rail to every strap (section 18.2), and reads
-1.66% VDD and 1.71% VSS at the top (run 82).
+1.64% VDD and 1.72% VSS at the top (run 86).
 
 The slice's power comes from the activity of its bench workload. The SRAM
 power rests on the estimates of 6 mW for a 256x128, 4 mW for a 256x64 and
@@ -1633,10 +1633,17 @@ On the grid that ends on M7 (section 10) the base's M7 straps in the
 channel left one pin at 116.9 ps (run 70), and with the channel free of
 straps one pin reads 113.3 ps (run 72), the load of ``leaf_data[111]``.
 After these four attempts the miss stands in ``signoff/pending`` with this
-figure and cause. The grade's top on revision B's band grid has three such
+figure and cause. The grade's top on revision B's band grid had three such
 pins, the loads of ``leaf_data[5]``, ``leaf_data[120]`` and
-``leaf_data[7]`` at 111.4, 110.7 and 110.2 ps (run 79), which stand there
-too.
+``leaf_data[7]`` at 111.4, 110.7 and 110.2 ps (run 79). Sign-off's
+extraction gives ``leaf_data[5]`` 20.0 fF, 17.0 fF of it coupled to its
+neighbours on the bus at the least spacing, behind the BUFx4 that the
+constraints give every input port, so the load and not the wire's
+resistance sets the slew. The grade's global route therefore keeps the
+channel's port nets a track apart on M5 to M7 by a non-default spacing,
+which leaves ``leaf_data[5]`` 10.5 fF and no pin over 110 ps (runs 86 and
+89). Revision B and its metal change keep their layout of runs 72 and 74
+without the spacing, so their pin stands in ``signoff/pending``.
 
 19 Metal change of revision B
 =============================

@@ -109,4 +109,8 @@ Run  Level              Commit    Stage           WNS ps  TNS ps  Hold   Overflo
 83   bvh_refit_eco      f80773d   sign-off        +41.1   0       +5.2   \-        0       57.6    ``top_whole_signoff_run83.rst`` (OPEN: goal)
 84   bvh_refit_8533b    1aceac0   sign-off        +27.0   0       +10.1  3         0       59.2    ``top_whole_signoff_run83.rst`` (OPEN: goal, 1 slew)
 85   bvh_refit (all)    1aceac0   clock skew      \-      \-      \-     \-        \-      \-      ``top_whole_signoff_run83.rst`` (every path between the clocks)
+86   bvh_refit_8533     c1c151a*  sign-off        +61.8   0       +10.1  3         0       58.4    ``grade_channel_spacing_run86.rst`` (FAIL: stale pending row; open: goal)
+87   bvh_refit_8533b    c1c151a   GDS             \-      \-      \-     3         0       59.2    ``grade_channel_spacing_run86.rst`` (rebuilt, equal byte for byte)
+88   bvh_refit          c1c151a   GRT             \-      \-      \-     \-        \-      57.6    ``grade_channel_spacing_run86.rst`` (equal byte for byte)
+89   bvh_refit_8533     c1c151a*  slack, slew     +61.8   0       +10.1  3         \-      58.4    ``grade_channel_spacing_run86.rst`` (pass)
 ===  =================  ========  ==============  ======  ======  =====  ========  ======  ======  ===========================================================

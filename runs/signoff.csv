@@ -16,19 +16,19 @@ bvh_refit,timed_endpoints,51098
 bvh_refit,wire_length_um,1.83731e+06
 bvh_refit_8533,bench_cycles_per_triangle,1.433
 bvh_refit_8533,bench_gather_hit_pct,85.03
-bvh_refit_8533,cell_area_um2,10740.7
+bvh_refit_8533,cell_area_um2,10870.5
 bvh_refit_8533,core_area_um2,83641.6
 bvh_refit_8533,die_area_um2,190759
 bvh_refit_8533,excepted_endpoints,24
 bvh_refit_8533,exceptions,6
-bvh_refit_8533,hold_slack_ns,0.009959
+bvh_refit_8533,hold_slack_ns,0.010061
 bvh_refit_8533,max_delays_ns,0.9375
 bvh_refit_8533,period_ns,0.9375
-bvh_refit_8533,power_mw,264.674
-bvh_refit_8533,setup_slack_ns,0.019578
+bvh_refit_8533,power_mw,264.753
+bvh_refit_8533,setup_slack_ns,0.061781
 bvh_refit_8533,synth_cells,26601
 bvh_refit_8533,timed_endpoints,51098
-bvh_refit_8533,wire_length_um,1.83305e+06
+bvh_refit_8533,wire_length_um,1.83379e+06
 bvh_refit_8533b,bench_cycles_per_triangle,1.433
 bvh_refit_8533b,bench_gather_hit_pct,85.03
 bvh_refit_8533b,cell_area_um2,12434.1
